@@ -22,6 +22,13 @@ PDN_DB := $(PNR_DIR)/2_pdn.odb
 PLACED_DB := $(PNR_DIR)/3_place.odb
 PLACED_NETLIST := $(PNR_DIR)/3_place.v
 REPAIRED_DB := $(PNR_DIR)/4_place_repair.odb
+CTS_DB := $(PNR_DIR)/5_cts.odb
+GLOBAL_ROUTE_DB := $(PNR_DIR)/6_global_route.odb
+ROUTED_DB := $(PNR_DIR)/7_route.odb
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_NETLIST := $(PNR_DIR)/final.v
+FINAL_SPEF := $(PNR_DIR)/final.spef
+FINAL_GDS := $(PNR_DIR)/final.gds
 
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 EQUIVALENCE_RESULT := $(EQUIVALENCE_DIR)/verdict.txt
@@ -34,6 +41,11 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SENSOR_VIEWS) flow/setup.tcl flow/floorpla
 PDN_INPUTS = $(FLOORPLAN_DB) $(SENSOR_VIEWS) flow/setup.tcl flow/pdn.tcl
 PLACE_INPUTS = $(PDN_DB) $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 REPAIR_INPUTS = $(PLACED_DB) $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/place_repair.tcl
+CTS_INPUTS = $(REPAIRED_DB) $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/cts.tcl
+GLOBAL_ROUTE_INPUTS = $(CTS_DB) $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/global_route.tcl
+ROUTE_INPUTS = $(GLOBAL_ROUTE_DB) $(SENSOR_VIEWS) flow/setup.tcl flow/detail_route.tcl
+FINISH_INPUTS = $(ROUTED_DB) $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/finish.tcl
+GDS_INPUTS = $(FINAL_DEF) views/thermal_sensor.lef flow/gds.py
 EQUIVALENCE_INPUTS = $(RTL) $(SYNTH_NETLIST) $(PLACED_NETLIST) tools/equivalence.yaml tools/remove_port.tcl
 
 SYNTH_HASH := $(SYNTH_DIR)/inputs.sha256
@@ -41,6 +53,11 @@ FLOORPLAN_HASH := $(PNR_DIR)/1_floorplan.inputs.sha256
 PDN_HASH := $(PNR_DIR)/2_pdn.inputs.sha256
 PLACE_HASH := $(PNR_DIR)/3_place.inputs.sha256
 REPAIR_HASH := $(PNR_DIR)/4_place_repair.inputs.sha256
+CTS_HASH := $(PNR_DIR)/5_cts.inputs.sha256
+GLOBAL_ROUTE_HASH := $(PNR_DIR)/6_global_route.inputs.sha256
+ROUTE_HASH := $(PNR_DIR)/7_route.inputs.sha256
+FINISH_HASH := $(PNR_DIR)/final.inputs.sha256
+GDS_HASH := $(PNR_DIR)/final_gds.inputs.sha256
 EQUIVALENCE_HASH := $(EQUIVALENCE_DIR)/inputs.sha256
 
 define hash_inputs
@@ -67,18 +84,48 @@ $(PLACE_HASH): FORCE | $(PDN_DB)
 $(REPAIR_HASH): FORCE | $(PLACED_DB)
 	$(call hash_inputs,$(REPAIR_INPUTS))
 
+$(CTS_HASH): FORCE | $(REPAIRED_DB)
+	$(call hash_inputs,$(CTS_INPUTS))
+
+$(GLOBAL_ROUTE_HASH): FORCE | $(CTS_DB)
+	$(call hash_inputs,$(GLOBAL_ROUTE_INPUTS))
+
+$(ROUTE_HASH): FORCE | $(GLOBAL_ROUTE_DB)
+	$(call hash_inputs,$(ROUTE_INPUTS))
+
+$(FINISH_HASH): FORCE | $(ROUTED_DB)
+	$(call hash_inputs,$(FINISH_INPUTS))
+
+$(GDS_HASH): FORCE | $(FINAL_DEF)
+	$(call hash_inputs,$(GDS_INPUTS))
+
 $(EQUIVALENCE_HASH): FORCE | $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(call hash_inputs,$(EQUIVALENCE_INPUTS))
 
 # STAGES
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn place place-repair equivalence bench model clean
+.PHONY: synth floorplan pdn place place-repair cts global-route route finish gds equivalence bench model clean
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACED_DB) $(PLACED_NETLIST)
 place-repair: $(REPAIRED_DB)
+cts: $(CTS_DB)
+global-route: $(GLOBAL_ROUTE_DB)
+route: $(ROUTED_DB)
+finish: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+gds: $(FINAL_GDS)
+
+# GDS
+# The cells' layouts are merged into the routed DEF by KLayout. The SRAMs and the sensor stay black boxes.
+PYTHON_EXE ?= python3
+MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x34.lef)
+
+$(FINAL_GDS): $(GDS_HASH)
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ $(MACRO_LEFS) $(abspath views/thermal_sensor.lef) 2>&1 | tee $(PNR_DIR)/gds.log
+	test -s $@
 equivalence: $(EQUIVALENCE_RESULT)
 
 ifneq ($(wildcard tb/bench.mk),)

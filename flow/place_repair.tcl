@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_timing_libraries
 read_db $pnr_dir/3_place.odb
 read_sdc $sdc_file
-# The flow times the shift paths into the scan flops too, so that they get hold repair; sign-off holds each mode
-# by its own case analysis.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+time_scan_enable
 set_parasitic_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

@@ -42,10 +42,21 @@ set macro_y_grid 0.048     ;# M4 track pitch
 # PLACEMENT
 set placement_density 0.60
 
+# CLOCK TREE
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_slew_aim 60          ;# ps at the slow corner, for 60 ps at typical
+set hold_margin 10             ;# ps, for the change from estimated to extracted wires
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
 set sensor_blocked_layers {M1 M2 M3 M4}
+set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set routing_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 
 # SCAN
 set scan_chains 16
@@ -118,6 +129,28 @@ proc sensor_instance {} {
     error "expected one thermal_sensor instance, found [llength $found]"
   }
   return [lindex $found 0]
+}
+
+# The flow times shift paths at the functional period too, so that the scan inputs of the flops get hold repair.
+# scan_mode stays at 0, since the reset bypass that it opens has no functional timing.
+proc time_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# The net at the top of a chain of buffers, where a port or a clock gate drives it.
+proc buffer_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 proc connect_supplies {} {

@@ -36,6 +36,30 @@ lef = "views/thermal_sensor.lef"
 lib = { typical = "views/thermal_sensor.lib" }
 model = ["tb/sensor_stimulus_pkg.sv", "tb/models/thermal_sensor_model.sv"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_ring_port.request", "u_ring_node.u_ring_port.core_reset_seen", "u_ring_node.acknowledge", "u_ring_node.core_reset_report"]
+reason = "ring handshake: the request and the core reset's acknowledgement into clk, the acknowledge and the core reset report into ring_clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_ring_port.request_write", "u_ring_node.u_ring_port.request_address", "u_ring_node.u_ring_port.request_data"]
+to = ["u_ring_node.captured_write", "u_ring_node.captured_address", "u_ring_node.captured_data"]
+reason = "held while the request is up; captured on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_data", "u_ring_node.response_known"]
+to = ["u_ring_node.u_ring_port.response_word", "u_ring_node.u_ring_port.response_status"]
+reason = "held while the acknowledge is up; captured on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and reaches only its domain's two-flop reset synchroniser"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
