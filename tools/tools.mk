@@ -45,6 +45,22 @@ $(REPAIRED_DB): $(REPAIR_HASH)
 	rm -f $@
 	$(LAYPNR_RUN) -log $(PNR_DIR)/place_repair.log flow/place_repair.tcl
 
+$(CTS_DB): $(CTS_HASH)
+	rm -f $@
+	$(LAYPNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl
+
+$(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_HASH)
+	rm -f $@
+	$(LAYPNR_RUN) -log $(PNR_DIR)/global_route.log flow/global_route.tcl
+
+$(ROUTED_DB): $(ROUTE_HASH)
+	rm -f $@
+	$(LAYPNR_RUN) -log $(PNR_DIR)/detail_route.log flow/detail_route.tcl
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FINISH_HASH)
+	rm -f $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+	$(LAYPNR_RUN) -log $(PNR_DIR)/finish.log flow/finish.tcl
+
 # EQUIVALENCE
 # The checker refuses inputs behind a link or in its own folder, so it runs in the real folder with its inputs in in/.
 # Scan outputs are taken off both sides, and scan_en is held at 0 by the job.
