@@ -461,6 +461,9 @@ unchanged, and takes no other part.
   here. So the answer waits for the end of the packet of port ``p`` in progress on ``west_tx``, at most one DPP of
   1036 bytes, and is sent within 100 cycles of the LGO_Ux's last byte being taken, not counting cycles in which
   ``west_tx_ready`` is low.
+- The host keeps at most one LGO_Ux outstanding on a port until it has the answer, as the USB3 link layer does.
+  The adapter holds up to four answers or LPMAs for both ports together. An LGO_Ux that arrives while four are
+  waiting is forwarded and gets no local answer.
 - A port is held for low-power entry from the LGO_Ux that arrives from east until the host's answer is decoded. An
   LXU ends the hold at once. An LAU queues an LPMA, and the hold ends when the LPMA is sent, so it is the port's next
   link command. The device that sent LGO_Ux sends nothing more on that port until it has the answer (Universal

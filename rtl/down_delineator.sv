@@ -678,9 +678,7 @@ module down_delineator
       framing_total = 3'd1;
     end
     if (s2_valid & s2_sop & active & ~dropping) begin
-      if (~clean_boundary | deferred | prev_dph) begin
-        framing_total = framing_total + 3'd1;
-      end
+      framing_total = framing_total + 3'd1;
       if (expect_here & (end_due | (open_kind == OPEN_DPP)) & (|expect_onehot[3:0]) & ~|(expect_onehot[3:0] & s2_end_match[3:0])) begin
         framing_total = framing_total + 3'd1;
       end

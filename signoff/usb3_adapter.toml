@@ -70,3 +70,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # POWER
 [power]
 workload = "test=workload"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "header_checker"
+text = ["end else if (check_found[2]) begin"]
+reason = "a link command at the second start is complete only behind a complete one at the first start: after a DPP of at most 3 bytes the second start lies at byte 9 or later and waits for the next word, so check_found[2] never comes without check_found[1]"
+
+[[coverage.exclude]]
+module = "ring_port"
+text = ["end else if (~acknowledge_sync) begin"]
+reason = "the core drops its acknowledge two core cycles after the request falls, so acknowledge_sync is low about three ring cycles after a finish, while WAITING is entered no sooner than seven ring cycles after it (six response cycles, then the last byte of a new frame)"

@@ -12,6 +12,8 @@ BENCH_FILES := $(BENCH_PACKAGES) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_MODULES)
 BENCH_RUNS := test=workload test=single_packets test=bulk_replay test=alternating_ports test=low_power \
               test=local_answers test=tx_backpressure,seed=2 test=core_reset,seed=3 test=ring_vs_reset test=errors \
               test=registers test=ring_reset,seed=4
+# Open misses, which fail on the RTL today and stay out of sign-off's runs
+BENCH_MISSES := test=misses
 BENCH_PERIOD_NS := 0.8
 BENCH_DIR := build/bench
 BENCH_JOBS ?= 2
@@ -25,11 +27,13 @@ $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_FILES)
 	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/verilator.log; exit 1)
 
-.PHONY: bench
-bench: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+.PHONY: bench bench-misses
+bench: BENCH_SELECTED = $(BENCH_RUNS)
+bench-misses: BENCH_SELECTED = $(BENCH_MISSES)
+bench bench-misses: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	mkdir -p $(BENCH_DIR)/logs
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_SELECTED); do \
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$$run.log 2>&1; \

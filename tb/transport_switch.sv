@@ -33,7 +33,7 @@ module transport_switch (
 
   // SOURCE STATE
   octets_t queue_bytes[2][$];
-  int queue_spurious[2][$];
+  logic [127:0] queue_spurious[2][$];  // lanes inside the packet that carry sof
   bit queue_group_end[2][$];
   bit queue_last[2][$];
   bit mid_packet[2] = '{default: 0};
@@ -43,7 +43,6 @@ module transport_switch (
   bit lane_start[$];
   bit lane_end[$];
   octets_t started[$];
-  bit started_spurious[$];
   longint started_first[$];             // edge at which the adapter takes a packet's first lane
   int current = 0;
   bit in_group = 0;
@@ -68,7 +67,8 @@ module transport_switch (
   longint rx_bytes = 0;
   longint max_credits = 0;
 
-  function automatic void queue_tunneled(bit port, octets_t t, int spurious, bit group_end, bit last, bit front);
+  function automatic void queue_tunneled(bit port, octets_t t, logic [127:0] spurious, bit group_end, bit last,
+                                         bit front);
     if (front) begin
       queue_bytes[port].push_front(t);
       queue_spurious[port].push_front(spurious);
@@ -83,17 +83,46 @@ module transport_switch (
     end
   endfunction
 
+  // The USB3 bytes may hold several packets, each tunneled on its own. A DPH and its DPP count as one packet, so
+  // that no far-end answer goes between them.
   function automatic void send(bit port, octets_t usb3, bit group_end = 1);
     packets_t t;
-    t = packet_builder::encapsulate(adapter_model::hopid(port), usb3);
-    foreach (t[i])
-      queue_tunneled(port, t[i], 0, group_end && i == t.size() - 1, i == t.size() - 1, 0);
+    octets_t one;
+    int at;
+    int kind;
+    int length;
+    int dph_data;
+    bit dph;
+    at = 0;
+    dph_data = -1;
+    while (at < usb3.size()) begin
+      kind = packet_builder::packet_kind(usb3, at);
+      length = kind == KIND_LC ? 8 : kind == KIND_HP ? 20 : kind == KIND_DPP && dph_data >= 0 ? dph_data + 12
+               : usb3.size() - at;
+      if (at + length > usb3.size())
+        length = usb3.size() - at;
+      one = packet_builder::slice(usb3, at, length);
+      dph = kind == KIND_HP && packet_builder::is_dph(one);
+      if (dph)
+        dph_data = packet_builder::dph_length(one);
+      at += length;
+      t = packet_builder::encapsulate(adapter_model::hopid(port), one);
+      foreach (t[i])
+        queue_tunneled(port, t[i], 0, group_end && at >= usb3.size() && i == t.size() - 1,
+                       i == t.size() - 1 && !(dph && packet_builder::packet_kind(usb3, at) == KIND_DPP), 0);
+    end
   endfunction
 
-  function automatic void send_raw(bit port, octets_t t, int spurious = 0);
+  // A start flag inside a packet goes on lanes spurious to spurious + count - 1.
+  function automatic void send_raw(bit port, octets_t t, int spurious = 0, int count = 1);
+    logic [127:0] lanes;
     if (t.size() < 4 || t.size() % 4 != 0)
       bench_error($sformatf("the switch was given a tunneled packet of %0d bytes", t.size()));
-    queue_tunneled(port, t, spurious, 1, 1, 0);
+    lanes = '0;
+    if (spurious > 0)
+      for (int i = spurious; i < spurious + count; i++)
+        lanes[i] = 1'b1;
+    queue_tunneled(port, t, lanes, 1, 1, 0);
   endfunction
 
   // A far-end answer waits for the end of the USB3 packet whose chunks are going out.
@@ -112,7 +141,7 @@ module transport_switch (
     if (at > queue_bytes[port].size())
       at = queue_bytes[port].size();
     queue_bytes[port].insert(at, t);
-    queue_spurious[port].insert(at, 0);
+    queue_spurious[port].insert(at, '0);
     queue_group_end[port].insert(at, 1);
     queue_last[port].insert(at, 1);
   endfunction
@@ -141,7 +170,6 @@ module transport_switch (
     lane_start.delete();
     lane_end.delete();
     started.delete();
-    started_spurious.delete();
     started_first.delete();
     in_group = 0;
     lanes_left = 0;
@@ -304,7 +332,7 @@ module transport_switch (
 
   function automatic void load(int port);
     octets_t t;
-    int spurious;
+    logic [127:0] spurious;
     t = queue_bytes[port].pop_front();
     spurious = queue_spurious[port].pop_front();
     in_group = !queue_group_end[port].pop_front();
@@ -312,10 +340,9 @@ module transport_switch (
     if (is_lgo(t) && packet_builder::tunnel_hec_good(t) && t[0] == adapter_model::hopid(port))
       lgo_waiting[port] = 1;
     started.push_back(t);
-    started_spurious.push_back(spurious != 0);
     for (int i = 0; i < t.size() / 4; i++) begin
       lanes.push_back({t[4*i+3], t[4*i+2], t[4*i+1], t[4*i]});
-      lane_sof.push_back(i == 0 || (spurious != 0 && i == spurious));
+      lane_sof.push_back(i == 0 || spurious[i]);
       lane_start.push_back(i == 0);
       lane_end.push_back(i == t.size() / 4 - 1);
     end
@@ -323,6 +350,7 @@ module transport_switch (
 
   task automatic source_step();
     int count;
+    int flags_inside;
     int port;
     logic [127:0] data;
     logic [3:0] keep;
@@ -378,16 +406,21 @@ module transport_switch (
         data = {random32(), random32(), random32(), random32()};
         keep = '0;
         sof = '0;
+        flags_inside = 0;
         for (int j = 0; j < count; j++) begin
           data[32*j +: 32] = lanes.pop_front();
           keep[j] = 1'b1;
           sof[j] = lane_sof.pop_front();
           if (lane_start.pop_front())
             started_first.push_back(cycle + 1);
+          else if (sof[j])
+            flags_inside++;
           if (lane_end.pop_front())
-            adapter_model::up_packet(started.pop_front(), started_spurious.pop_front(), started_first.pop_front(),
-                                     cycle + 1);
+            adapter_model::up_packet(started.pop_front(), started_first.pop_front(), cycle + 1);
         end
+        // A start flag inside a packet is counted and not obeyed, at most two a word.
+        for (int i = 0; i < flags_inside && i < 2; i++)
+          adapter_model::count(REG_UP_HEC);
         rx_valid <= 1'b1;
         rx_data <= data;
         rx_keep <= keep;

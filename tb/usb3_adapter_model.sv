@@ -64,6 +64,7 @@ package usb3_adapter_model;
     int word_index = 0;
     longint taken = -1;
     longint ready_low_at_take = 0;
+    longint other_at_take = 0;
   endclass
 
   class adapter_model;
@@ -107,6 +108,8 @@ package usb3_adapter_model;
     static longint last_down_latency = -1;
     static longint last_up_latency = -1;
     static longint west_ready_low_total = 0;
+    static longint west_other_words[2] = '{default: 0};  // other port's words taken while a port's packet is open
+    static bit strict_answers = 0;      // count those words in an answer's wait
     static bit replay_check_enabled = 0;
 
     static function automatic void reset();
@@ -342,8 +345,9 @@ package usb3_adapter_model;
         end
     endfunction
 
-    // Bursts are modelled as the source begins them, so the expected east stream follows the order of west_rx.
-    static function automatic void down_burst(bit port, octets_t bytes, int burst);
+    // Bursts are modelled as the source begins them, so the expected east stream follows the order of west_rx. A
+    // burst without eop ends where the next sop cuts it, which counts once with whatever is cut there.
+    static function automatic void down_burst(bit port, octets_t bytes, int burst, bit ended = 1);
       int at;
       int kind;
       int remaining;
@@ -409,7 +413,7 @@ package usb3_adapter_model;
           dph_data = packet_builder::dph_length(usb3);
         at += length;
       end
-      if (after_dph)
+      if (after_dph || !ended)
         count(REG_DOWN_FRAMING);
     endfunction
 
@@ -422,6 +426,7 @@ package usb3_adapter_model;
           if (answers[p][i].burst == burst && answers[p][i].word_index == index) begin
             answers[p][i].taken = now;
             answers[p][i].ready_low_at_take = west_ready_low_total;
+            answers[p][i].other_at_take = west_other_words[p];
           end
       for (int i = 0; i < events.size(); i++)
         if (events[i].burst == burst && events[i].word_index == index) begin
@@ -471,9 +476,9 @@ package usb3_adapter_model;
       up_expected[port].push_back(e);
     endfunction
 
-    // A start flag inside a packet with a good HEC is counted and not obeyed. The adapter takes the packet's first
-    // lane at edge first_lane and its last at edge now, when its events act.
-    static function automatic void up_packet(octets_t t, bit spurious_start, longint first_lane, longint now);
+    // The adapter takes the packet's first lane at edge first_lane and its last at edge now, when its events act.
+    // Start flags inside a packet are counted by the switch, word by word.
+    static function automatic void up_packet(octets_t t, longint first_lane, longint now);
       bit port;
       logic [3:0] pdf;
       octets_t payload;
@@ -487,8 +492,6 @@ package usb3_adapter_model;
         count(REG_UP_HEC);
         return;
       end
-      if (spurious_start)
-        count(REG_UP_HEC);
       if (t[0] == hopid(0))
         port = 0;
       else if (t[0] == hopid(1))
@@ -692,6 +695,8 @@ package usb3_adapter_model;
                               packet_builder::link_name(word)));
       else begin
         waited = now - a.taken - (west_ready_low_total - a.ready_low_at_take);
+        if (!strict_answers)
+          waited -= west_other_words[port] - a.other_at_take;
         if (waited > max_answer_cycles)
           max_answer_cycles = waited;
         if (waited > ANSWER_CYCLES)

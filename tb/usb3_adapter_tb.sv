@@ -182,13 +182,13 @@ module usb3_adapter_tb;
     if (!rst_n) begin
       fall_edges++;
       rise_edges = 0;
-      if (fall_edges >= 4 && powered)
+      if (fall_edges >= (scan_mode ? 2 : 4) && powered)
         check_outputs_low("during core reset");
     end
     else begin
       fall_edges = 0;
       rise_edges++;
-      if (rise_edges <= 3 && powered)
+      if (rise_edges <= (scan_mode ? 1 : 3) && powered)
         check_outputs_low("as core reset ends");
       if (rise_edges == 1)
         rise_cycle = cycle;
@@ -196,8 +196,8 @@ module usb3_adapter_tb;
         quiet <= 1'b0;
         u_west.restart(cycle);
       end
-      if (rise_edges == 4 && !west_rx_ready)
-        bench_error("west_rx_ready did not rise at the third edge after core reset");
+      if (rise_edges == (scan_mode ? 2 : 4) && !west_rx_ready)
+        bench_error($sformatf("west_rx_ready did not rise at edge %0d after core reset", scan_mode ? 1 : 3));
     end
   endtask
 
@@ -580,6 +580,44 @@ module usb3_adapter_tb;
   endtask
 
   // TEST 3: BULK OUT WITH FORCED REPLAYS
+  task automatic wait_copies_released(int limit);
+    longint phase_end;
+    phase_end = cycle + limit;
+    while (cycle < phase_end && adapter_model::live_copies(1, 0) + adapter_model::live_copies(1, 1) > 0)
+      @(negedge clk);
+  endtask
+
+  // Link commands in pairs end a packet at every word's end.
+  function automatic octets_t link_pairs(int words);
+    octets_t burst;
+    for (int i = 0; i < 2 * words; i++)
+      append(burst, traffic.credit_link());
+    return burst;
+  endfunction
+
+  // Each DPP ends inside a word that also starts the next packet, so a replay waiting for its end splits that word.
+  function automatic octets_t split_transfers();
+    octets_t burst;
+    burst = traffic.transfer(1, 1, 1000);
+    append(burst, traffic.transfer(1, 1, 100));
+    append(burst, traffic.link(lcrd(1)));
+    append(burst, traffic.transfer(1, 1, 37));
+    return burst;
+  endfunction
+
+  // A header packet of port 0 falls due lead cycles after a long burst of port 1 begins.
+  task automatic replay_into_burst(octets_t burst, int timeout, int lead);
+    int seen_before;
+    seen_before = adapter_model::down_replays_seen;
+    u_west.send(0, traffic.header_packet(0, 1));
+    drain();
+    wait_for(adapter_model::burst_first_take[u_west.next_burst_id - 1] + timeout - lead);
+    u_west.send(1, burst);
+    wait_replays(seen_before + 1, timeout + REPLAY_SLACK);
+    drain();
+    wait_copies_released(4 * (timeout + REPLAY_SLACK));
+  endtask
+
   // The far end acknowledges each header packet only when it comes again, so every copy is replayed once.
   task automatic test_bulk_replay();
     int timeout;
@@ -614,9 +652,13 @@ module usb3_adapter_tb;
       @(negedge clk);
     end
     drain();
-    phase_end = cycle + 6 * (timeout + REPLAY_SLACK);
-    while (cycle < phase_end && adapter_model::live_copies(1, 0) + adapter_model::live_copies(1, 1) > 0)
-      @(negedge clk);
+    wait_copies_released(6 * (timeout + REPLAY_SLACK));
+
+    // A replay that falls due inside a long burst of the other port goes in at the first packet boundary.
+    for (int lead = 10; lead <= 70; lead += 20) begin
+      replay_into_burst(link_pairs(400), timeout, lead);
+      replay_into_burst(split_transfers(), timeout, lead);
+    end
     copies = 0;
     foreach (adapter_model::release_replays[replays]) begin
       copies += adapter_model::release_replays[replays];
@@ -733,9 +775,37 @@ module usb3_adapter_tb;
     u_west.answer_lgo = 2;
     u_switch.send(1, traffic.link(lgo(2)));
     drain();
+
+    // A keepalive due while its port's packet is open waits at the merge point. Where the far end's LGO_U1 then
+    // closes that packet's last word, the keepalive must be withdrawn, or it would follow the LGO_U1 to the host.
+    for (int shift = 0; shift < 4; shift++)
+      keepalive_behind_lgo(shift);
     configure(REG_KEEPALIVE, 8192);
     $display("FIGURE answer_cycles %0d", adapter_model::max_answer_cycles);
     check_counters("after low-power entry");
+  endtask
+
+  // Port 0's DPH passes the merge point before west_tx stops, so its packet stays open there. Port 1's data then
+  // takes every credit, and the rest of the DPP follows with the far end's LGO_U1, which shares the DPP's last
+  // word when its chunk starts a word. Each extra header packet of port 1 moves that chunk by one lane.
+  task automatic keepalive_behind_lgo(int shift);
+    octets_t fill;
+    u_west.ready_off = 1;
+    u_switch.send(0, traffic.header_packet(0, 0, TYPE_DPH, 1024));
+    cycles(10);
+    for (int i = 0; i < 17; i++)
+      append(fill, traffic.transfer(1, 0, 1024));
+    for (int i = 0; i < shift; i++)
+      append(fill, traffic.header_packet(1, 0));
+    u_switch.send(1, fill);
+    u_switch.send(0, packet_builder::dpp_packet(packet_builder::random_payload(1024)), 0);
+    u_switch.send(0, traffic.link(lgo(1)));
+    cycles(400);
+    u_west.ready_off = 0;
+    u_west.restart(cycle);
+    drain();
+    if (adapter_model::held[0])
+      bench_error("port 0 is still held after the host's answer to a far-end LGO_U1");
   endtask
 
   // TEST 6: LOCAL ANSWERS BESIDE UPSTREAM BULK
@@ -774,6 +844,7 @@ module usb3_adapter_tb;
   // TEST 7: WEST_TX READY DROPS
   task automatic ready_drops(int percent, int longest, int span);
     longint phase_end;
+    bit lgo_port;
     u_west.drop_percent = percent;
     u_west.drop_max = longest;
     phase_end = cycle + span;
@@ -782,8 +853,10 @@ module usb3_adapter_tb;
         switch_mixed(0, 3);
       if (u_switch.queued(1) < 10)
         switch_mixed(1, 3);
-      if (u_west.queued() < 2 && chance(2))
-        u_west.send(random_range(0, 1), traffic.link(lgo(random_range(1, 3))));
+      // A host sends its next LGO_Ux on a port only once the last one is answered.
+      lgo_port = random_range(0, 1);
+      if (u_west.queued() == 0 && adapter_model::answers[lgo_port].size() == 0 && chance(2))
+        u_west.send(lgo_port, traffic.link(lgo(random_range(1, 3))));
       @(negedge clk);
     end
     drain();
@@ -888,6 +961,25 @@ module usb3_adapter_tb;
       $display("after core reset of %0d cycles: down %.1f Gbps, up %.1f Gbps, %0d lone link commands", lengths[i],
                down_rate(), up_rate(), u_west.lone_commands - lone_mark);
     end
+
+    // In scan mode the synchronised reset follows rst_n, so the adapter enters and leaves reset at edge 1.
+    keep_full(400);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    cycles(2);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    traffic.restart_sequences();
+    west_bulk(0);
+    switch_bulk(0);
+    switch_bulk(1);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    cycles(4);
+    scan_mode = 1'b0;
+    wait_ring_ready(3);
+    keep_full(300);
+
     drain();
     settle_credits();
     $display("most east_rx credits held by the switch: %0d", u_switch.max_credits);
@@ -1029,6 +1121,7 @@ module usb3_adapter_tb;
     octets_t t;
     octets_t p;
     packets_t chunks;
+    int unsigned value;
     // A header packet of five lanes keeps every following link command off lane 0.
     u_switch.send(0, traffic.header_packet(0, 0));
     for (int i = 0; i < 12; i++) begin
@@ -1048,12 +1141,48 @@ module usb3_adapter_tb;
     drain();
     check_counters("HEC errors in back-to-back link commands");
 
-    p = traffic.transfer(0, 0, 600);
-    chunks = packet_builder::encapsulate(adapter_model::hopid(0), p);
-    foreach (chunks[i])
-      u_switch.send_raw(0, chunks[i], i == 1 ? 17 : 0);
+    // One start flag inside a chunk, then a run of seven that puts three or four in one word.
+    for (int run = 1; run <= 7; run += 6) begin
+      u_switch.send(0, traffic.header_packet(0, 0, TYPE_DPH, 600), 0);
+      p = packet_builder::dpp_packet(packet_builder::random_payload(600));
+      chunks = packet_builder::encapsulate(adapter_model::hopid(0), p);
+      foreach (chunks[i])
+        u_switch.send_raw(0, chunks[i], i == 1 ? 17 : 0, run);
+    end
     drain();
-    check_counters("start flag inside a packet");
+    check_counters("start flags inside a packet");
+
+    // The note's chunks are 256 bytes but the last, and the PDF allows any piece up to 256 bytes. A DPP cut
+    // otherwise must still reach west_tx whole, and the CRC-32 count for it is only printed.
+    for (int i = 0; i < 8; i++)
+      odd_chunks(i % 2, random_range(1, 700));
+    drain();
+    ring_read(REG_UP_CRC32, value);
+    $display("UP_CRC32 after 8 good DPPs in chunks of other sizes: %0d", value);
+    ring_write(REG_UP_CRC32, 0);
+    adapter_model::write_register(REG_UP_CRC32, 0);
+    check_counters("DPPs in chunks of other sizes");
+  endtask
+
+  task automatic odd_chunks(bit port, int length);
+    octets_t p;
+    octets_t body;
+    int offset;
+    int size;
+    logic [3:0] pdf;
+    u_switch.send(port, traffic.header_packet(port, 0, TYPE_DPH, length), 0);
+    p = packet_builder::dpp_packet(packet_builder::random_payload(length));
+    body = packet_builder::slice(p, 4, length + 4);
+    offset = 0;
+    while (offset < body.size()) begin
+      size = random_range(1, 256);
+      if (size > body.size() - offset)
+        size = body.size() - offset;
+      pdf = PDF_CHUNK | (offset == 0 ? PDF_FIRST : 4'b0000) | (offset + size == body.size() ? PDF_LAST : 4'b0000);
+      u_switch.send_raw(port, packet_builder::tunnel(adapter_model::hopid(port), pdf,
+                                                     packet_builder::slice(body, offset, size)));
+      offset += size;
+    end
   endtask
 
   task automatic errors_dropped();
@@ -1161,6 +1290,92 @@ module usb3_adapter_tb;
     u_west.send(0, packet_builder::slice(p, 0, p.size() - 2));
     drain();
     check_counters("bursts cut inside a packet");
+
+    // bursts cut inside a CRC-32 that straddles two words, so the check is cancelled
+    for (int length = 37; length <= 39; length++)
+      for (int cut = 1; cut <= 3; cut++) begin
+        p = traffic.transfer(length % 2, 1, length);
+        u_west.send(length % 2, packet_builder::slice(p, 0, 24 + length + cut));
+      end
+    drain();
+    check_counters("bursts cut inside a CRC-32");
+
+    // bad end framing with a packet after it, behind every alignment and tiny payload
+    for (int leading = 0; leading < 16; leading++)
+      for (int length = 0; length <= 3; length++) begin
+        p = traffic.transfer(0, 1, leading);
+        append(p, traffic.transfer(0, 1, length));
+        if ((leading + length) % 3 != 2)
+          p[p.size() - 1 - (leading + length) % 3] = 8'h00;
+        append(p, traffic.link(lcrd(length)));
+        u_west.send(0, p);
+      end
+    drain();
+    check_counters("bad end framing inside a burst");
+
+    bursts_without_eop();
+  endtask
+
+  // A burst without eop is cut by the next sop, and a run of words without sop is dropped. Each counts once, with
+  // whatever the cut leaves open, and the next burst must come out whole.
+  task automatic bursts_without_eop();
+    octets_t p;
+    octets_t header;
+    int unsigned value;
+    // at a packet boundary
+    p = traffic.link(lcrd(0));
+    append(p, traffic.link(lcrd(1)));
+    u_west.send_unframed(0, p, 1, 0);
+    u_west.send(1, traffic.link(lcrd(2)));
+    drain();
+    check_counters("a burst without eop at a packet boundary");
+    // inside a header packet
+    p = traffic.link(lcrd(3));
+    header = traffic.header_packet(0, 1);
+    append(p, packet_builder::slice(header, 0, 8));
+    u_west.send_unframed(0, p, 1, 0);
+    u_west.send(0, traffic.header_packet(0, 1));
+    drain();
+    check_counters("a burst without eop inside a header packet");
+    // inside a DPP, and inside its end framing
+    p = traffic.transfer(1, 1, 500);
+    u_west.send_unframed(1, packet_builder::slice(p, 0, 336), 1, 0);
+    u_west.send(0, traffic.link(lcrd(0)));
+    p = traffic.transfer(0, 1, 34);
+    u_west.send_unframed(0, packet_builder::slice(p, 0, 64), 1, 0);
+    u_west.send(0, traffic.transfer(0, 1, 20));
+    drain();
+    check_counters("bursts without eop inside a DPP");
+    // a DPH at the end
+    p = traffic.header_packet(1, 1);
+    append(p, traffic.link(lcrd(1)));
+    append(p, traffic.header_packet(1, 1, TYPE_DPH, 100));
+    u_west.send_unframed(1, p, 1, 0);
+    u_west.send(1, traffic.link(lcrd(2)));
+    drain();
+    check_counters("a burst without eop that ends in a DPH");
+    // a bad end framing, two bytes of the next start, then a burst that starts with no framing
+    p = traffic.transfer(0, 1, 30);
+    p[p.size() - 3] = 8'h00;
+    append(p, {SLC, SLC});
+    u_west.send_unframed(0, p, 1, 0);
+    u_west.send(0, {8'h12, 8'h34, 8'h56, 8'h78, 8'h9A, 8'hBC, 8'hDE, 8'hF0});
+    u_west.send(1, traffic.link(lcrd(3)));
+    drain();
+    check_counters("a burst without eop after a bad end framing");
+
+    // words outside a burst, with and without eop
+    p = traffic.link(lcrd(0));
+    append(p, traffic.link(lcrd(1)));
+    u_west.send_unframed(0, p, 0, 1);
+    u_west.send(0, traffic.header_packet(0, 1));
+    p = traffic.transfer(1, 1, 60);
+    u_west.send_unframed(1, packet_builder::slice(p, 0, 48), 0, 0);
+    u_west.send(1, traffic.link(lcrd(2)));
+    u_west.send_unframed(0, traffic.transfer(0, 1, 4), 0, 1);
+    u_west.send(1, traffic.transfer(1, 1, 100));
+    drain();
+    check_counters("words outside a burst");
   endtask
 
   task automatic wait_for(longint target);
@@ -1727,6 +1942,24 @@ module usb3_adapter_tb;
     check_counters("after ring resets");
   endtask
 
+  // TEST 13: OPEN MISSES
+  // These checks fail on the RTL today. They stay out of the sign-off runs, since the mutant check needs every run
+  // to pass without a mutant.
+  task automatic test_misses();
+    octets_t p;
+    acknowledge_all(1);
+    cycles(20);
+
+    // A local answer within 100 cycles of its LGO_Ux, counting the cycles in which the other port's words go out
+    // while the port's DPP, interleaved with them by the far end, is still open.
+    adapter_model::strict_answers = 1;
+    configure(REG_LP_POLICY, 32'h0000_0063);
+    u_switch.interleave = 1;
+    ready_drops(20, 1, 3000);
+    adapter_model::strict_answers = 0;
+    $display("slowest local answer: %0d cycles", adapter_model::max_answer_cycles);
+  endtask
+
   // MAIN
   string test_name;
   int seed = 0;
@@ -1745,7 +1978,7 @@ module usb3_adapter_tb;
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "single_packets", "bulk_replay", "alternating_ports", "low_power",
                             "local_answers", "tx_backpressure", "core_reset", "ring_vs_reset", "errors", "registers",
-                            "ring_reset"})) begin
+                            "ring_reset", "misses"})) begin
       bench_error($sformatf("unknown test %s", test_name));
       done = 1;
     end
@@ -1860,6 +2093,14 @@ module usb3_adapter_tb;
     wait (started);
     if (test_name == "ring_reset") begin
       test_ring_reset();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "misses") begin
+      test_misses();
       done = 1;
     end
   end

@@ -41,8 +41,12 @@ module west_host (
   // SOURCE STATE
   octets_t queue_bytes[$];
   bit queue_port[$];
+  bit queue_sop[$];
+  bit queue_eop[$];
   octets_t burst;
   bit burst_port = 0;
+  bit burst_sop = 1;                    // the burst's first word carries sop
+  bit burst_eop = 1;                    // its last word carries eop
   int burst_id = 0;
   int next_burst_id = 0;
   bit active = 0;
@@ -61,6 +65,9 @@ module west_host (
   longint idle_since[2] = '{default: 0};
   longint start_gap[2] = '{default: 0};
   bit setting_changed[2] = '{default: 0};
+  longint stopped_at = -1;              // last cycle with west_tx_ready held low
+  longint last_keepalive[2] = '{default: 0};
+  bit dpp_due[2] = '{default: 0};       // the port's last packet was a DPH
   bit stalled = 0;
   logic [127:0] stalled_data = 0;
   logic [15:0] stalled_be = 0;
@@ -79,11 +86,26 @@ module west_host (
   function automatic void send(bit port, octets_t bytes);
     queue_bytes.push_back(bytes);
     queue_port.push_back(port);
+    queue_sop.push_back(1);
+    queue_eop.push_back(1);
   endfunction
 
   function automatic void send_next(bit port, octets_t bytes);
     queue_bytes.push_front(bytes);
     queue_port.push_front(port);
+    queue_sop.push_front(1);
+    queue_eop.push_front(1);
+  endfunction
+
+  // Words that break the burst rules: a run without sop lies outside any burst, and a burst without eop is cut by
+  // the next sop. Such a burst is sent in whole words.
+  function automatic void send_unframed(bit port, octets_t bytes, bit sop, bit eop);
+    if (!eop && bytes.size() % 16 != 0)
+      bench_error($sformatf("a burst without eop was given %0d bytes", bytes.size()));
+    queue_bytes.push_back(bytes);
+    queue_port.push_back(port);
+    queue_sop.push_back(sop);
+    queue_eop.push_back(eop);
   endfunction
 
   // Answers that wait out answer_delay count as queued, so that a drain waits for them.
@@ -94,10 +116,13 @@ module west_host (
   function automatic void flush();
     queue_bytes.delete();
     queue_port.delete();
+    queue_sop.delete();
+    queue_eop.delete();
     active = 0;
     idle_left = 0;
     stream[0] = {};
     stream[1] = {};
+    dpp_due = '{0, 0};
     delayed_bytes.delete();
     delayed_port.delete();
     delayed_due.delete();
@@ -161,10 +186,15 @@ module west_host (
     if (!active && idle_left == 0 && queue_bytes.size() > 0) begin
       burst = queue_bytes.pop_front();
       burst_port = queue_port.pop_front();
+      burst_sop = queue_sop.pop_front();
+      burst_eop = queue_eop.pop_front();
       burst_id = next_burst_id++;
       offset = 0;
       active = 1;
-      adapter_model::down_burst(burst_port, burst, burst_id);
+      if (burst_sop)
+        adapter_model::down_burst(burst_port, burst, burst_id, burst_eop);
+      else
+        adapter_model::count(REG_DOWN_FRAMING);
     end
 
     if (rx_valid && !rx_ready && active) begin
@@ -181,8 +211,8 @@ module west_host (
       rx_valid <= 1'b1;
       rx_data <= data;
       rx_be <= be;
-      rx_sop <= offset == 0;
-      rx_eop <= offset + 16 >= burst.size();
+      rx_sop <= offset == 0 && burst_sop;
+      rx_eop <= offset + 16 >= burst.size() && burst_eop;
       rx_port <= burst_port;
     end
     else begin
@@ -233,15 +263,19 @@ module west_host (
       else
         stream[port] = stream[port][need:$];
       seen = adapter_model::west_packet(port, packet, cycle);
+      if (kind != KIND_LC)
+        dpp_due[port] = kind == KIND_HP && packet_builder::is_dph(packet);
       word = {packet[5], packet[4]};
       if (seen == SEEN_KEEPALIVE) begin
         ups_seen[port]++;
         if (adapter_model::keepalive == 0 && !setting_changed[port])
           bench_error($sformatf("west_tx port %0d sent a keepalive while they are off", port));
-        else if (start_gap[port] + 2 < adapter_model::keepalive && !setting_changed[port])
+        else if (start_gap[port] + 2 < adapter_model::keepalive && !setting_changed[port]
+                 && stopped_at < last_keepalive[port])
           bench_error($sformatf("west_tx port %0d sent a keepalive after %0d idle cycles, setting %0d", port,
                                 start_gap[port], adapter_model::keepalive));
         setting_changed[port] = 0;
+        last_keepalive[port] = cycle;
       end
       else if (seen == SEEN_LOCAL && send_lpma && kind == KIND_LC && packet[4] == link_lau[7:0]
                && packet[5] == link_lau[15:8])
@@ -324,11 +358,17 @@ module west_host (
         tx_bytes += lanes;
         tx_words++;
         parse(port);
+        if (stream[!port].size() > 0 || dpp_due[!port])
+          adapter_model::west_other_words[!port]++;
       end
 
-      // A held port sends no keepalive, so its idle time starts again when the hold ends.
+      // A held port sends no keepalive, and none goes inside the port's open packet, so its idle time starts again
+      // when the hold ends or the packet closes. A keepalive that fell due while west_tx_ready was held low may
+      // wait for the port's packet to close and then follow its last word closely, once after each stop.
+      if (ready_off)
+        stopped_at = cycle;
       for (int p = 0; p < 2; p++) begin
-        if (adapter_model::held[p] || drop_percent != 0 || ready_off)
+        if (adapter_model::held[p] || drop_percent != 0 || ready_off || stream[p].size() > 0 || dpp_due[p])
           idle_since[p] = cycle;
         if (adapter_model::keepalive != 0 && cycle - idle_since[p] > adapter_model::keepalive + 100) begin
           bench_error($sformatf("west_tx port %0d idle for %0d cycles without a keepalive", p, cycle - idle_since[p]));
