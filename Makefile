@@ -38,7 +38,7 @@ EQUIVALENCE_RESULT := $(EQUIVALENCE_DIR)/verdict.txt
 # a file that is rewritten only when a sum differs, and the stage's outputs depend on that file alone.
 SYNTH_INPUTS = $(RTL) $(FUNC_SDC) $(SENSOR_VIEWS) tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SENSOR_VIEWS) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl
-PDN_INPUTS = $(FLOORPLAN_DB) $(SENSOR_VIEWS) flow/setup.tcl flow/pdn.tcl
+PDN_INPUTS = $(FLOORPLAN_DB) $(SENSOR_VIEWS) flow/setup.tcl flow/pdn.tcl flow/power_sources.tcl
 PLACE_INPUTS = $(PDN_DB) $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 REPAIR_INPUTS = $(PLACED_DB) $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/place_repair.tcl
 CTS_INPUTS = $(REPAIRED_DB) $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/cts.tcl
@@ -146,6 +146,7 @@ endif
 
 ifneq ($(wildcard tests/checks.mk),)
 include tests/checks.mk
+include tests/signoff.mk
 endif
 
 # FLOORPLAN AND SCAN RULES
@@ -177,6 +178,14 @@ signoff-bench:
 
 signoff-early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+
+# The whole sign-off of the final layout, then the project's own checks. Both run to the end, and the target fails
+# if either failed; an open item on the pending list does not fail it.
+.PHONY: signoff
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(SYNTH_NETLIST)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	$(MAKE) --no-print-directory own-signoff || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: signoff-bench place equivalence signoff-early floorplan-check floorplan-check-fault checks check-faults

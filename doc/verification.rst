@@ -434,14 +434,15 @@ then lists every check as PASS or FAIL. It runs every check before it fails. ``m
      - at most 35% of the cells are SLVT, taps, fill and decaps aside
    * - ``clock-report``
      - ``tests/clock_report.tcl``
-     - clock pins reach at most 60 ps of slew at the typical and fast corners, and the port registers of each clock
-       lie within 5% of its period or 30 ps, whichever is larger, of the flops' mean arrival at every corner
-   * - ``floorplan-check-final``
+     - every clock pin has an arrival at every corner, and each SRAM's clock pin arrives 15 to 45 ps ahead of the
+       flops within 40 um of it at the slow corner. It prints insertion delay and skew per corner and clock, the
+       clock-pin slew and the port registers' spread, which sign-off's ``clocks`` check judges.
+   * - ``floorplan-check``
      - ``flow/check_floorplan.tcl``
-     - the floorplan and scan rules of CI, on the final DEF
+     - the floorplan and scan rules of CI, on the placed DEF, where the outline is set
    * - ``utilization``
      - ``tests/utilization.tcl``
-     - cells and macros cover 53 +- 1% of the core, taps, fill and decaps aside
+     - cells and macros cover 53 +- 1% of the core at placement, taps, fill and decaps aside
    * - ``sensor-ir``
      - ``tests/sensor_ir.tcl``
      - the static drop on ``VDD_SENSOR`` from its pad to the sensor's pin at 2 mA is at most 2% of 0.7 V, through at

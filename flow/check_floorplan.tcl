@@ -154,7 +154,9 @@ proc run_checks {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    } elseif {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
       lappend macros $inst
     } elseif {[$master getName] eq $tap_cell} {
