@@ -87,8 +87,9 @@ proc supply_wire {net_name} {
   return [odb::dbSWire_create $net ROUTED]
 }
 
-# A pad is both a pin of the block and a special wire of its net on M9.
-proc add_pad {net_name box} {
+# A pad is one pin of the block, with a box on M9 for each strap that its bump lands on, and each box is also a special
+# wire of its net.
+proc add_pad {net_name boxes} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -100,9 +101,12 @@ proc add_pad {net_name box} {
   }
   set layer [[ord::get_db_tech] findLayer M9]
   set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $layer {*}$box
+  set wire [supply_wire $net_name]
+  foreach box $boxes {
+    odb::dbBox_create $pin $layer {*}$box
+    odb::dbSBox_create $wire $layer {*}$box STRIPE
+  }
   $pin setPlacementStatus FIRM
-  odb::dbSBox_create [supply_wire $net_name] $layer {*}$box STRIPE
 }
 
 # Cuts are laid at a pitch inside the region (dbu) and kept a margin from its edges, at most rows x columns of them.
@@ -133,23 +137,29 @@ set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set core_left [um [[$block getCoreArea] xMin]]
 set core_bottom [um [[$block getCoreArea] yMin]]
+set core_top [um [[$block getCoreArea] yMax]]
 
 # SUPPLY NETS
 connect_supplies
 set_voltage_domain -power VDD -ground VSS
 
 # BUMP ARRAYS
-# Pads of both rails share one lattice at half the bump pitch, VDD on its even points and VSS on its odd ones, so each rail
-# has its own array offset by half a pitch both ways. Straps repeat five times a bump pitch, so every pad lies on a strap
-# of its rail. A pad runs 12 um along its strap and stops short of the other rail's straps on either side.
+# Pads of both rails share one lattice at half the bump pitch. VDD takes the points in even columns and odd rows, VSS
+# those in odd columns and even rows, so each rail has its own array offset by half a pitch both ways, and the two
+# arrays have about the same number of bumps. Straps repeat five times a bump pitch, so every bump centre lies on a
+# strap of its rail. A bump lands on that strap and on the next strap of its rail on either side, 16 um along each, and
+# its pad pieces stop short of the other rail's straps in between. Pieces are cut back to the core at its top and
+# bottom edges.
 set bump_pitch 40.0
 set strap_width 2.8
 set strap_pitch [expr {$bump_pitch / 5}]
 set pad_clearance 1.0
-set pad_length 12.0
+set pad_length 16.0
+set pad_straps {-1 0 1}
 set pad_width [expr {$strap_pitch - $strap_width - 2 * $pad_clearance}]
 set lattice [expr {$bump_pitch / 2}]
-set pad_reach [expr {$pad_length / 2 + $core_left}]
+set bump_inset 6.0
+set pad_reach [expr {$bump_inset + $core_left}]
 set columns [expr {int(($die_width - 2 * $pad_reach) / $lattice) + 1}]
 set rows [expr {int(($die_height - 2 * $pad_reach) / $lattice) + 1}]
 set lattice_x [expr {($die_width - ($columns - 1) * $lattice) / 2}]
@@ -181,13 +191,60 @@ add_pdn_stripe -grid upper -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset $m8_offset
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name srams -macro -cells [join $macro_cells |]
-add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
-
 define_pdn_grid -name sensor -macro -cells {^thermal_sensor$}
 add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.078
 
 pdngen -dont_add_pins -failed_via_report $pnr_dir/2_pdn_failed_vias.rpt
+
+# DOUBLE V8 CUTS
+# Where a rail's stack rises into an M8 strap of its own net, the strap's via array already joins M9 there, and the
+# stack's own V8 cuts would stand too close to it (the router's V8 cut spacing). Those cuts are removed.
+set removed_cuts 0
+foreach net {VDD VSS} {
+  set arrays [dict create]
+  set singles {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [via_layers $sbox] ne {M8 M9}} {
+        continue
+      }
+      set edges [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if {[$sbox yMax] - [$sbox yMin] >= [dbu $m8_width]} {
+        for {set band [expr {int([um [$sbox yMin]])}]} {$band <= int([um [$sbox yMax]])} {incr band} {
+          dict lappend arrays $band $edges
+        }
+      } else {
+        lappend singles [list $sbox $edges]
+      }
+    }
+  }
+  foreach single $singles {
+    lassign $single sbox edges
+    set band [expr {int([um [lindex $edges 1]])}]
+    if {![dict exists $arrays $band]} {
+      continue
+    }
+    foreach array [dict get $arrays $band] {
+      if {[overlaps [grow $array [dbu 0.1]] {*}$edges]} {
+        odb::dbSBox_destroy $sbox
+        incr removed_cuts
+        break
+      }
+    }
+  }
+}
+puts "PDN removed $removed_cuts rail stack V8 vias inside M8 strap arrays"
+
+# SRAM STACKS
+# The SRAMs' stacks are built in a second pass, after M8. A macro grid in the first pass keeps M8 off the macros, and
+# an SRAM then hangs on the M9 straps over it alone, which gave the header stores the worst drop of the block. The
+# stacks that M8 straps would cross are left out (the second report lists them), and wide stacks make up for them,
+# since every stack keeps a single V5 cut.
+pdngen -reset
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name srams -macro -cells [join $macro_cells |]
+add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114 -max_columns 8
+pdngen -dont_add_pins -failed_via_report $pnr_dir/2_pdn_failed_vias_srams.rpt
 
 # PADS
 set sensor_box [[sensor_instance] getBBox]
@@ -195,19 +252,30 @@ set sensor_area [list [$sensor_box xMin] [$sensor_box yMin] [$sensor_box xMax] [
 set pad_count [dict create VDD 0 VSS 0]
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $rows} {incr j} {
-    if {$i % 2 != $j % 2} {
+    if {$i % 2 == $j % 2} {
       continue
     }
     set x [expr {$lattice_x + $i * $lattice}]
     set y [expr {$lattice_y + $j * $lattice}]
-    set pad [lmap value [list [expr {$x - $pad_width / 2}] [expr {$y - $pad_length / 2}] \
-      [expr {$x + $pad_width / 2}] [expr {$y + $pad_length / 2}]] {dbu $value}]
-    # No bump of the core rails lands on the sensor, which has its own.
-    if {[overlaps $sensor_area {*}$pad]} {
+    set pieces {}
+    foreach step $pad_straps {
+      set strap_x [expr {$x + $step * $strap_pitch}]
+      set piece [lmap value [list [expr {$strap_x - $pad_width / 2}] [expr {max($y - $pad_length / 2, $core_bottom)}] \
+        [expr {$strap_x + $pad_width / 2}] [expr {min($y + $pad_length / 2, $core_top)}]] {dbu $value}]
+      if {[lindex $piece 0] < [dbu $core_left] || [lindex $piece 2] > [dbu [expr {$die_width - $core_left}]]} {
+        continue
+      }
+      # No bump of the core rails lands on the sensor, which has its own.
+      if {[overlaps $sensor_area {*}[grow $piece [dbu $pad_clearance]]]} {
+        continue
+      }
+      lappend pieces $piece
+    }
+    if {[llength $pieces] == 0} {
       continue
     }
     set net [expr {$i % 2 == 0 ? "VDD" : "VSS"}]
-    add_pad $net $pad
+    add_pad $net $pieces
     dict incr pad_count $net
   }
 }
@@ -224,11 +292,12 @@ set pin_y [expr {([$supply_pin yMin] + [$supply_pin yMax]) / 2}]
 set landing [list [$supply_pin xMin] [expr {$pin_y - [dbu [expr {$landing_height / 2}]]}] \
   [$supply_pin xMax] [expr {$pin_y + [dbu [expr {$landing_height / 2}]]}]]
 set sensor_pad_box [grow [list $pin_x $pin_y $pin_x $pin_y] [dbu [expr {$sensor_pad / 2}]]]
-clear_supply_area VDD_SENSOR [grow $landing [dbu $pad_clearance]] {M8}
+# M9 goes first, so that an M8 piece whose only via was under the pad is found without one and removed.
 clear_supply_area VDD_SENSOR [grow $sensor_pad_box [dbu $pad_clearance]] {M9}
+clear_supply_area VDD_SENSOR [grow $landing [dbu $pad_clearance]] {M8}
 
 odb::dbSBox_create [supply_wire VDD_SENSOR] [[ord::get_db_tech] findLayer M8] {*}$landing STRIPE
-add_pad VDD_SENSOR $sensor_pad_box
+add_pad VDD_SENSOR [list $sensor_pad_box]
 set lower_region [intersection $pin_box $landing]
 set upper_region [intersection $sensor_pad_box $landing]
 set lower_cuts [add_via_array VDD_SENSOR VIA78 $lower_region 0.078 0.03 4 8]
@@ -237,6 +306,37 @@ if {$lower_cuts < 8 || $upper_cuts < 8} {
   error "the sensor supply has $lower_cuts cuts on V7 and $upper_cuts on V8, fewer than 8"
 }
 puts "PDN pads VDD [dict get $pad_count VDD], VSS [dict get $pad_count VSS], VDD_SENSOR 1 with $lower_cuts V7 and $upper_cuts V8 cuts"
+
+# Each stack down from M9 starts with one via on M2 to a rail, or on M4 over an SRAM.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_cells} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set stacks [dict create M2 0 M4 0]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set bottom [lindex [via_layers $sbox] 0]
+      if {$bottom eq "M2"} {
+        dict incr stacks M2
+      } elseif {$bottom eq "M4"} {
+        foreach sram $sram_boxes {
+          if {[overlaps $sram [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+            dict incr stacks M4
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "PDN via stacks from M9: [dict get $stacks M2] to the rails, [dict get $stacks M4] to the SRAMs"
 
 # CHECKS
 foreach net {VDD VSS VDD_SENSOR} {

@@ -1,4 +1,4 @@
-include = "signoff/usb3_adapter.limits.toml"
+include = ["signoff/usb3_adapter.limits.toml", "signoff/usb3_adapter.sources.toml"]
 design = "design.json"
 patience = 3
 
