@@ -31,8 +31,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels {*}[setting CTS_EXTRA_ARGS ""]
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the level above the nearest leaf buffer, so that
-# the SRAM is clocked about one buffer delay ahead of the flops around it. That helps the read path and the 50 ps
+# Each SRAM gets a buffer of its own beside its clock pin, fed from a level of the tree above the nearest leaf
+# buffer, so that the SRAM is clocked about 30 ps ahead of the flops around it. That helps the read path and the 50 ps
 # input hold. The pin's 25 fF is too much to hang on a tree net directly.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
@@ -81,9 +81,12 @@ foreach pair $sram_clock_pins {
     error "no leaf buffer on [$original_net getName] for [[$iterm getInst] getName]"
   }
   set feed [[$best findITerm A] getNet]
-  foreach driver_pin [$feed getITerms] {
-    if {[$driver_pin isOutputSignal] && [string match BUF* [[[$driver_pin getInst] getMaster] getName]]} {
-      set feed [[[$driver_pin getInst] findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    foreach driver_pin [$feed getITerms] {
+      if {[$driver_pin isOutputSignal] && [string match BUF* [[[$driver_pin getInst] getMaster] getName]]} {
+        set feed [[[$driver_pin getInst] findITerm A] getNet]
+        break
+      }
     }
   }
   set macro_name [[$iterm getInst] getName]

@@ -16,6 +16,8 @@ global_placement -timing_driven -incremental -density $placement_density
 estimate_parasitics -placement
 
 # REPAIR
+# Every switching port gets a buffer of its own at the edge, so that the pin sees one known load and driver.
+buffer_ports -inputs -outputs
 repair_design
 connect_supplies
 detailed_placement
