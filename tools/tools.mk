@@ -36,6 +36,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_HASH)
 $(PDN_DB): $(PDN_HASH)
 	rm -f $@
 	$(LAYPNR_RUN) -log $(PNR_DIR)/pdn.log flow/pdn.tcl
+	$(LAYPNR_RUN) -log $(PNR_DIR)/power_sources.log flow/power_sources.tcl
 
 $(PLACED_DB) $(PLACED_NETLIST) &: $(PLACE_HASH)
 	rm -f $(PLACED_DB) $(PLACED_NETLIST)
