@@ -308,6 +308,22 @@ At 53% utilization the core is 40,500 to 45,800 um2, from 246 x 164 um to 262 x 
 from the first synthesis with scan, placed, and is frozen at RTL freeze. The macro arrangement must stay legal from
 20% below to 20% above that cell area.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``5ec56d6``. Its netlist, with each flop counted at the size of the scan flop that
+replaces it before placement, holds 9,272.7 um2 of standard cells. The macros and the sensor hold 15,274.9 um2.
+
+- Core area at 53%: (9,272.7 + 15,274.9) / 0.53 = 46,316 um2.
+- With 1.08 um between die and core on each side, the die height ``h`` solves (1.5 h - 2.16)(h - 2.16) = 46,316,
+  so ``h`` = 177.52 um and the die width is 266.28 um.
+- The core snaps to whole rows (0.27 um) and sites (0.054 um): 264.114 x 175.23 um, 46,281 um2.
+- The die is therefore **266.274 x 177.39 um, 47,234 um2**, a ratio of 1.501.
+
+The layout uses this outline from here on (``frozen_cell_area`` in the flow's settings), and the sign-off
+configuration holds the die's width and height to it. Floorplans at 20% below and above the cell area (256.122 x
+170.64 um and 276.048 x 184.14 um), with the same netlist placed in them, pass the floorplan check.
+
 Power grid
 ----------
 

@@ -102,6 +102,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The outline is frozen with the RTL: it follows the cell area of the frozen netlist, not of the one read here.
+puts [format "OUTLINE netlist cells %.1f um2, frozen at %.1f um2" $cell_area $frozen_cell_area]
+set cell_area $frozen_cell_area
 set core_area [expr {($cell_area * $cell_area_scale + $macro_area) / $utilization}]
 
 # The die height h solves (r h - 2 s) (h - 2 s) = core area, for aspect r and core space s.

@@ -26,6 +26,7 @@ set macro_cells {fakeram_256x64 fakeram_256x128 fakeram7_256x34}
 
 # FLOORPLAN
 set utilization 0.53
+set frozen_cell_area 9272.7  ;# um2, standard cells of the netlist at RTL freeze, flops at their scan twins' size
 set aspect_ratio 1.5        ;# width over height
 set core_space 1.08
 set edge_margin 8.0         ;# core edge to the rows' end macros, west and east

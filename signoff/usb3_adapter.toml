@@ -81,3 +81,15 @@ reason = "a link command at the second start is complete only behind a complete 
 module = "ring_port"
 text = ["end else if (~acknowledge_sync) begin"]
 reason = "the core drops its acknowledge two core cycles after the request falls, so acknowledge_sync is low about three ring cycles after a finish, while WAITING is entered no sooner than seven ring cycles after it (six response cycles, then the last byte of a new frame)"
+
+# OUTLINE
+# Frozen with the RTL: 53% utilization of the frozen netlist's cells and the macros, 3:2.
+[[goal]]
+figure = "die_width_um"
+min = 266.27
+max = 266.28
+
+[[goal]]
+figure = "die_height_um"
+min = 177.38
+max = 177.40
