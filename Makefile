@@ -29,6 +29,9 @@ FINAL_DEF := $(PNR_DIR)/final.def
 FINAL_NETLIST := $(PNR_DIR)/final.v
 FINAL_SPEF := $(PNR_DIR)/final.spef
 FINAL_GDS := $(PNR_DIR)/final.gds
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+export HANDOFF_DIR
 
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 EQUIVALENCE_RESULT := $(EQUIVALENCE_DIR)/verdict.txt
@@ -116,6 +119,16 @@ global-route: $(GLOBAL_ROUTE_DB)
 route: $(ROUTED_DB)
 finish: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 gds: $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# The block's abstract and a timing view for each corner, beside the GDS, netlist, parasitics and constraints.
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
+	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(TOP).spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(SENSOR_VIEWS) $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # GDS
 # The cells' layouts are merged into the routed DEF by KLayout. The SRAMs and the sensor stay black boxes.
