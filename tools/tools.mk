@@ -76,3 +76,12 @@ $(EQUIVALENCE_RESULT): $(EQUIVALENCE_HASH)
 	echo "liberty_files: [$$(printf "'%s', " $(KIT_LIBS) $(MACRO_LIBS) | sed 's/, $$//')]" >> $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
 	grep -m1 'Verdict: EQUIVALENT' $(EQUIVALENCE_DIR)/run.log > $@
+
+# HAND-OFF VIEWS
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib &: $(FINAL_DEF) $(FINAL_SPEF) flow/views.tcl
+	mkdir -p $(HANDOFF_DIR)
+	VIEW_CORNER=slow $(LAYPNR_RUN) -log $(HANDOFF_DIR)/views_slow.log flow/views.tcl
+
+$(HANDOFF_DIR)/$(TOP)_fast.lib: $(FINAL_DEF) $(FINAL_SPEF) flow/views.tcl
+	mkdir -p $(HANDOFF_DIR)
+	VIEW_CORNER=fast $(LAYPNR_RUN) -log $(HANDOFF_DIR)/views_fast.log flow/views.tcl
