@@ -193,10 +193,11 @@ signoff-early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
 # The whole sign-off of the final layout, then the project's own checks. Both run to the end, and the target fails
-# if either failed; an open item on the pending list does not fail it.
+# if either failed; an open item on the pending list does not fail it. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(SYNTH_NETLIST)
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 

@@ -239,11 +239,12 @@ puts "PDN removed $removed_cuts rail stack V8 vias inside M8 strap arrays"
 # The SRAMs' stacks are built in a second pass, after M8. A macro grid in the first pass keeps M8 off the macros, and
 # an SRAM then hangs on the M9 straps over it alone, which gave the header stores the worst drop of the block. The
 # stacks that M8 straps would cross are left out (the second report lists them), and wide stacks make up for them,
-# since every stack keeps a single V5 cut.
+# since every stack keeps a single V5 cut. Four cuts across is the most that the layout rules allow: with five or more
+# the M5 landing is 480 nm wide or wider, which M5's width rules forbid.
 pdngen -reset
 set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name srams -macro -cells [join $macro_cells |]
-add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114 -max_columns 8
+add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 pdngen -dont_add_pins -failed_via_report $pnr_dir/2_pdn_failed_vias_srams.rpt
 
 # PADS
