@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
 if {[llength $leaf_buffers] == 0} {
   error "no leaf buffers of the clock tree were found"
 }
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_buffer_master [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]]
+set sram_buffers {}
 foreach pair $sram_clock_pins {
   lassign $pair iterm original_net
   lassign [$iterm getAvgXY] found x y
@@ -81,10 +82,12 @@ foreach pair $sram_clock_pins {
     error "no leaf buffer on [$original_net getName] for [[$iterm getInst] getName]"
   }
   set feed [[$best findITerm A] getNet]
+  set feeds [list $feed]
   for {set level 0} {$level < $sram_clock_levels} {incr level} {
     foreach driver_pin [$feed getITerms] {
       if {[$driver_pin isOutputSignal] && [string match BUF* [[[$driver_pin getInst] getMaster] getName]]} {
         set feed [[[$driver_pin getInst] findITerm A] getNet]
+        lappend feeds $feed
         break
       }
     }
@@ -99,6 +102,7 @@ foreach pair $sram_clock_pins {
   $iterm connect $net
   $buffer setLocation [expr {$x - [dbu 2.0]}] $y
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $buffer $iterm $feeds]
   puts [format "CTS %s clock from %s above %s, %.1f um away" $macro_name [$feed getName] [$best getName] \
     [um $best_distance]]
 }
@@ -108,6 +112,54 @@ foreach pair $sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 time_scan_enable
+estimate_parasitics -placement
+
+# SRAM LEAD
+# The tree is deeper at some SRAMs than at others, so a feed two levels up can lead the flops around an SRAM by far
+# more than planned. Each SRAM's lead over the flops within the radius is measured at the slow corner, and its
+# buffer takes the level and size whose lead lies nearest the middle of the aim.
+set flop_places {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flop_places [list [$inst getName] {*}[$inst getLocation]]
+  }
+}
+proc sram_lead {iterm} {
+  global flop_places sram_lead_radius
+  lassign [$iterm getAvgXY] found x y
+  set arrivals {}
+  foreach place $flop_places {
+    lassign $place name fx fy
+    if {abs($fx - $x) + abs($fy - $y) <= [dbu $sram_lead_radius]} {
+      lappend arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+    }
+  }
+  set own [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $own}]
+}
+set aim_middle [expr {([lindex $sram_lead_aim 0] + [lindex $sram_lead_aim 1]) / 2.0}]
+foreach record $sram_buffers {
+  lassign $record buffer iterm feeds
+  set leads {}
+  for {set level [expr {[llength $feeds] - 1}]} {$level >= 0} {incr level -1} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $feeds $level]
+    foreach master_name $sram_clock_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set lead [sram_lead $iterm]
+      lappend leads [list [expr {abs($lead - $aim_middle)}] $level $master_name $lead]
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $leads] 0] distance level master_name lead
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $feeds $level]
+  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  puts [format "CTS %s leads its flops by %.1f ps, fed %d levels above its leaf through %s" \
+    [[$iterm getInst] getName] $lead $level $master_name]
+}
+# Repairs would size these buffers for slew alone and undo the lead.
+set_dont_touch [get_cells [lmap record $sram_buffers {[lindex $record 0] getName}]]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
