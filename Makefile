@@ -187,7 +187,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: signoff-bench signoff-early ci
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/bench
 
 signoff-early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early

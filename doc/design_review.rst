@@ -85,43 +85,51 @@ or run exists but has not passed yet, or has not been run; the README's table of
        the CRC-32 loop.
      - serious
      - 145 ps of flop overhead, about 590 ps of logic a stage; the CRC-32 loop in LVT.
-     - placed timing at SS with scan flops, clock gates, 5% OCV and uncertainty, worst path of each stage and of the
-       CRC-32 loop (``make place-repair``; runs/)
+     - placed timing at SS with scan flops, clock gates, 5% OCV and uncertainty, the worst path into each unit
+       (``make place-repair``): WNS -24.1 ps at the trial netlist, within 5% of the period, CRC-32 loops +25.4 and
+       +39.1 ps (run r002); routed and extracted, sign-off's setup slack +14.7 ps at SS (run r006)
    * - 11
      - The floorplan fitted only at the estimated cell area; at the kit's cell area the rows overran and the header
        stores overlapped.
      - serious
      - Timestamp tables in the middle band, header stores at opposite ends, margins of 8 um, outline from the first
        synthesis, legal from -20% to +20% cell area.
-     - floorplan runs at the derived outline and at -20% and +20% cell area; the project's floorplan check
+     - floorplans at the frozen outline and at 20% less and more cell area (256.122 x 170.64 um and 276.048 x
+       184.14 um, the same netlist placed in each): the project's floorplan check and sign-off's placement and
+       macros checks pass (run r006)
    * - 12
      - The sensor halo covered the mouth of an upstream bank's pin channel, and only M6 crosses the macros west to
        east.
      - serious
      - A pinless stretch between two banks lies under the sensor; upstream logic passes north of it; buses cross on
        M6.
-     - global route with zero overflow around the sensor, congestion map committed; sign-off routing check
+     - global route of run r006 with no gcell edge short of tracks (121 edges over the adjusted capacity, all with
+       free tracks), map in ``doc/images/congestion_sensor.png``; sign-off's routing check 6 of 6
    * - 13
      - The grid could not reach the SRAMs or the rails, since SRAM strips, rails and M8 all run horizontally.
      - serious
      - Vertical M9 straps at 12 um a rail, via stacks to the rails and SRAM strips, M8 straps joining them.
-     - sign-off grid and ir checks with the bump pads as sources
+     - sign-off's grid and ir checks with the bump pads as sources: 19.7% on ``VDD`` in run r003, 1.98% after the
+       grid rework (run r006), and the figure of run r007 with narrower SRAM stacks in runs/
    * - 14
      - Bumps too sparse for the power density, which was also understated.
      - serious
      - Each rail on its own 40 um array, offset by half a pitch; density corrected.
-     - the same ir run as 13
+     - the same ir runs as 13: ``VSS`` 10.4% in run r003, 1.46% in run r006
    * - 15
      - The sensor supply through a single-cut via stack drops about 10%, and a pin on M4 would sit under the sensor's
        own obstruction.
      - serious
      - ``VDD_SENSOR`` pin on M7, via arrays of at least 8 cuts a level from its own bump.
-     - sign-off ir on ``VDD_SENSOR``, quoted in the integration note; LVS keeps it apart from ``VDD``
+     - sign-off's ir on ``VDD_SENSOR`` fed at its bump, 0.16% (1.01 mV), and the project's ``sensor-ir`` check,
+       0.908 mV at 2 mA through 32 cuts a level (run r006), quoted in the integration note; sign-off's lvs (0
+       shorts) keeps it apart from ``VDD``
    * - 16
      - Sensor Liberty at three corners copying the typical figures would escape the 10% derate for typical-only views.
      - minor
      - One typical view used at every corner.
-     - sign-off sdc check lists the sensor among typical-only instances
+     - sign-off's sdc check holds the 10% derate on the typical-only instances in both modes at every corner, and
+       its slack check lists the SRAMs and the sensor as typical-only (run r006)
    * - A1
      - Upstream chunks of the two ports arrive interleaved, so a burst that must hold one USB3 packet deadlocks or
        mixes ports, and one CRC-32 state mixes them.

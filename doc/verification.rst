@@ -257,7 +257,7 @@ Results
 -------
 
 All twelve runs pass in sign-off's bench check (``signoff run signoff/usb3_adapter.toml --only lock,design,bench``)
-on the RTL of commit ``9353dc8`` with this bench, 12 to 15 s for the runs on a loaded machine. ``test=misses``
+on the RTL of commit ``5ec56d6`` with this bench, 12 to 15 s for the runs on a loaded machine. ``test=misses``
 fails with the miss below. In the simulator all thirteen runs print the same lines as in Verilator.
 
 Two bench faults were found and fixed in this revision. The switch tunneled only the first packet of the bytes it
@@ -464,8 +464,7 @@ and fails when the analysis gives less. The figure covers the block's part from 
 package and the sensor's own wiring lie outside it, and the sign-off command's ``ir`` check judges the same net with
 its own resistances.
 
-On the first routed layout, ``make own-signoff`` gave the results below in 13 minutes, of which the sensor's analysis
-took about 4. That analysis now reads the sensor's timing view alone and takes half a minute.
+On the final layout of run r006 (commit ``1fdb42b``), ``make own-signoff`` gave the results below.
 
 .. list-table::
    :header-rows: 1
@@ -476,28 +475,27 @@ took about 4. That analysis now reads the sensor's timing view alone and takes h
      - figures
    * - ``scan-sim``
      - PASS
-     - 16 chains whole, 885 or 886 flops in chains 0 to 14, 110 in chain 15
+     - 16 chains whole, 883 or 884 flops in chains 0 to 14, 110 in chain 15
    * - ``vt-share``
      - PASS
-     - 7.97% SLVT of 67,393 cells
+     - 9.10% SLVT of 67,386 cells
    * - ``xcheck``
      - PASS
      - 30 checks
    * - ``clock-report``
+     - FAIL
+     - eight SRAMs lead the flops within 40 um of them by 49.2 to 68.0 ps at SS, against 15 to 45 ps; the other
+       twelve by 26.0 to 43.7 ps. ``clk`` flops arrive at 286 ps on average at SS, slew at most 31.6 ps at
+       typical, port registers at most 15.7 ps from the mean.
+   * - ``floorplan-check``
      - PASS
-     - ``clk`` flops at 277 to 326 ps (mean 290) at the slow corner, 160 to 192 ps at the fast one, slew at most
-       33 ps at typical, port registers at most 20.2 ps from the mean against a 40 ps window. The SRAMs arrive
-       only 2 to 3 ps ahead of the flops, where the plan has about 30.
-   * - ``floorplan-check-final``
-     - FAIL
-     - every rule passes but utilization, which reads 93.5% because the check counts fill cells as logic
+     - every floorplan and scan rule at placement
    * - ``utilization``
-     - FAIL
-     - 55.90% without fill, against 53 +- 1. The same run had 53.00% after placement and 54.07% after timing
-       repair, so the cells that repair, the clock tree and hold fixing add take the figure out of its band.
+     - PASS
+     - 53.04% at placement
    * - ``sensor-ir``
      - PASS
-     - 0.91 mV (0.13% of 0.7 V) through 32 cuts on V7 and 32 on V8, equal to the cuts' own drop
+     - 0.908 mV (0.13% of 0.7 V) through 32 cuts on V7 and 32 on V8, equal to the cuts' own drop
 
 Not covered by these checks:
 
