@@ -109,13 +109,13 @@ or run exists but has not passed yet, or has not been run; the README's table of
      - The grid could not reach the SRAMs or the rails, since SRAM strips, rails and M8 all run horizontally.
      - serious
      - Vertical M9 straps at 12 um a rail, via stacks to the rails and SRAM strips, M8 straps joining them.
-     - sign-off's grid and ir checks with the bump pads as sources: 19.7% on ``VDD`` in run r003, 1.98% after the
-       grid rework (run r006), and the figure of run r007 with narrower SRAM stacks in runs/
+     - sign-off's grid and ir checks with the bump pads as sources: ``VDD`` 19.7% in run r003, 1.98% after the
+       grid rework (run r006), 2.02% with stacks narrowed for the layout rules (run r008), still open
    * - 14
      - Bumps too sparse for the power density, which was also understated.
      - serious
      - Each rail on its own 40 um array, offset by half a pitch; density corrected.
-     - the same ir runs as 13: ``VSS`` 10.4% in run r003, 1.46% in run r006
+     - the same ir runs as 13: ``VSS`` 10.4% in run r003, 1.46% in run r006, 1.57% in run r008
    * - 15
      - The sensor supply through a single-cut via stack drops about 10%, and a pin on M4 would sit under the sensor's
        own obstruction.

@@ -464,7 +464,9 @@ and fails when the analysis gives less. The figure covers the block's part from 
 package and the sensor's own wiring lie outside it, and the sign-off command's ``ir`` check judges the same net with
 its own resistances.
 
-On the final layout of run r006 (commit ``1fdb42b``), ``make own-signoff`` gave the results below.
+On the final layout of run r008 (commit ``36f60c4``), ``make own-signoff`` gave the results below. Run r006
+(``1fdb42b``) gave the same except for the clock report, where eight SRAMs led by 49.2 to 68.0 ps before each
+SRAM's feed was chosen by its lead.
 
 .. list-table::
    :header-rows: 1
@@ -478,15 +480,16 @@ On the final layout of run r006 (commit ``1fdb42b``), ``make own-signoff`` gave 
      - 16 chains whole, 883 or 884 flops in chains 0 to 14, 110 in chain 15
    * - ``vt-share``
      - PASS
-     - 9.10% SLVT of 67,386 cells
+     - 9.34% SLVT of 68,303 cells
    * - ``xcheck``
      - PASS
      - 30 checks
    * - ``clock-report``
      - FAIL
-     - eight SRAMs lead the flops within 40 um of them by 49.2 to 68.0 ps at SS, against 15 to 45 ps; the other
-       twelve by 26.0 to 43.7 ps. ``clk`` flops arrive at 286 ps on average at SS, slew at most 31.6 ps at
-       typical, port registers at most 15.7 ps from the mean.
+     - 19 of 20 SRAMs lead the flops within 40 um of them by 17.3 to 44.8 ps at SS; ``u_down_timestamps`` leads by
+       14.9 ps, against 15 to 45. ``clk`` flops arrive at 267 to 315 ps (mean 282, skew 48.3) at SS, 198 to 228 ps
+       at typical and 157 to 182 ps at FF; clock-pin slew at most 32.7 ps on flops and 44.0 ps on SRAMs at typical;
+       port registers at most 25.1 ps from the mean.
    * - ``floorplan-check``
      - PASS
      - every floorplan and scan rule at placement

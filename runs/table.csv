@@ -3,3 +3,5 @@ r001,aef2a44,placed and repaired,0.0,0.0,0.1,not routed,not routed,59468,9765,26
 r002,f1b8067,placed and repaired,-24.1,-320.1,0.6,not routed,not routed,58945,9718,265.90 x 177.39,synthesis at high effort with zero clock latency; receive filter and credit check in the RTL
 r003,9353dc8,routed and signed off (FAIL),+11.6,0.0,+1.9,0 short of tracks,2199,67393,10581,266.11 x 177.39,sign-off figures at SS and FF; netlist from a tunnel builder restructure that was not kept; IR 19.7% VDD and 10.4% VSS
 r006,1fdb42b,routed and signed off (FAIL),+14.7,0.0,+9.0,0 short of tracks,378,67386,10518,266.274 x 177.39,frozen RTL and outline; make signoff from a clean checkout; IR 1.98% VDD and 1.46% VSS; drc on SRAM stacks; 1 own check fails
+r007,bb8b1ff,routed; sign-off stopped during drc,slack check passed,not read,not read,not read,not read,,,266.274 x 177.39,narrower SRAM stacks; stopped once its slack check had passed so that r008 could run
+r008,36f60c4,routed and signed off (FAIL),+17.4,0.0,+4.4,0 short of tracks,0,68303,10561,266.274 x 177.39,SRAM clock feed chosen per SRAM; make signoff --record; only ir fails (VDD 2.02%); rtl and goals open
