@@ -31,7 +31,7 @@ parasitics with 5% OCV; paths through the SRAMs and the sensor rest on typical-o
 | power at SS | (estimate for IR) | 180.6 mW, of which 153.1 mW in the SRAMs and sensor | estimate: SRAM power is the specification's figure on top of their Liberty's |
 | DRC, LVS, routing | clean | 0 DRC markers judged, LVS 7 of 7, 0 router markers, no open or short | met (DRC on 98 of 486 windows) |
 | outline | 3:2 at 53% utilization, frozen at RTL freeze | 266.274 x 177.39 um, 47,234 um2; 53.04% at placement, 56.3% routed | met |
-| SLVT share | at most 35% of cells | 9.1% (own check) | met |
+| SLVT share | at most 35% of cells | 9.3% of placed cells (own check) | met |
 | cells | about 48,000 (estimate) | 53,786 synthesized; 68,303 placed, with the clock tree and hold buffers, fill and taps aside | within the size bar |
 | scan | 16 chains, 0 to 14 balanced within 5% | chains of 883 to 884 flops and 110 on `ring_clk`, each shifts a pattern (own check) | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | met |
