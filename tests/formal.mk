@@ -98,3 +98,21 @@ formal-s1-gate:
 	@$(call run_sby,s1_gate,s1_gate_pair,unmutated,PASS)
 	@$(call run_sby,s1_gate,s1_gate_pair,reset_fault,FAIL,[a-z_]+_same)
 	@$(call run_sby,s1_gate,s1_gate_pair,proof,PASS)
+
+# ARRAY READS
+# Synthesis warns that three reads can pass the end of their arrays. Each unit runs alone with its inputs free, from
+# a start of zeros, and with the kit's clock gate model, so that a planted fault fails on a trace from its ports.
+ARRAY_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tests/formal/kit_boxes.sv
+
+.PHONY: array-proofs formal-end-match
+array-proofs: formal-end-match
+
+formal-end-match:
+	mkdir -p $(FORMAL_DIR)/end_match_read
+	cp tests/formal/end_match_read.sby $(FORMAL_DIR)/end_match_read/
+	$(call patched_copy,end_match_read,down_delineator.sv,down_delineator_late_end_unbounded)
+	@$(call file_list,end_match_read/rtl.f,$(RTL) $(ARRAY_MODELS) tests/formal/end_match_read.sv)
+	@$(call file_list,end_match_read/late_end_fault.f,$(filter-out rtl/down_delineator.sv,$(RTL)) \
+	  $(FORMAL_DIR)/end_match_read/down_delineator_late_end_unbounded.sv $(ARRAY_MODELS) tests/formal/end_match_read.sv)
+	@$(call run_sby,end_match_read,end_match_read,proof,PASS)
+	@$(call run_sby,end_match_read,end_match_read,late_end_fault,FAIL,end_match_in_range)
