@@ -102,10 +102,11 @@ formal-s1-gate:
 # ARRAY READS
 # Synthesis warns that three reads can pass the end of their arrays. Each unit runs alone with its inputs free, from
 # a start of zeros, and with the kit's clock gate model, so that a planted fault fails on a trace from its ports.
+# The three share no files and can run side by side (make -j3 array-proofs).
 ARRAY_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tests/formal/kit_boxes.sv
 
-.PHONY: array-proofs formal-end-match
-array-proofs: formal-end-match
+.PHONY: array-proofs formal-end-match formal-entry
+array-proofs: formal-end-match formal-entry
 
 formal-end-match:
 	mkdir -p $(FORMAL_DIR)/end_match_read
@@ -116,3 +117,13 @@ formal-end-match:
 	  $(FORMAL_DIR)/end_match_read/down_delineator_late_end_unbounded.sv $(ARRAY_MODELS) tests/formal/end_match_read.sv)
 	@$(call run_sby,end_match_read,end_match_read,proof,PASS)
 	@$(call run_sby,end_match_read,end_match_read,late_end_fault,FAIL,end_match_in_range)
+
+formal-entry:
+	mkdir -p $(FORMAL_DIR)/entry_read
+	cp tests/formal/entry_read.sby $(FORMAL_DIR)/entry_read/
+	$(call patched_copy,entry_read,skid_fifo.sv,skid_fifo_read_pointer_wrap)
+	@$(call file_list,entry_read/rtl.f,$(RTL) $(ARRAY_MODELS) tests/formal/entry_read.sv)
+	@$(call file_list,entry_read/wrap_fault.f,$(filter-out rtl/skid_fifo.sv,$(RTL)) \
+	  $(FORMAL_DIR)/entry_read/skid_fifo_read_pointer_wrap.sv $(ARRAY_MODELS) tests/formal/entry_read.sv)
+	@$(call run_sby,entry_read,entry_read,proof,PASS)
+	@$(call run_sby,entry_read,entry_read,wrap_fault,FAIL,entry_in_range)
