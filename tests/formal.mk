@@ -101,12 +101,16 @@ formal-s1-gate:
 
 # ARRAY READS
 # Synthesis warns that three reads can pass the end of their arrays. Each unit runs alone with its inputs free, from
-# a start of zeros, and with the kit's clock gate model, so that a planted fault fails on a trace from its ports.
+# a start of zeros, and with the kit's clock gate model, so that a planted fault fails on a trace from its ports. The
+# tunnel builder's index is local to its loop, so its assertion is patched into a copy on the line after the read.
+# That assertion has no label, which would repeat in every turn of the loop, and is the harness's only unnamed one.
 # The three share no files and can run side by side (make -j3 array-proofs).
 ARRAY_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tests/formal/kit_boxes.sv
+ALIGNED_DIR := $(FORMAL_DIR)/aligned_read
+ASSERT_PATCH := patch --quiet --forward --fuzz=0 --reject-file=- -o -
 
-.PHONY: array-proofs formal-end-match formal-entry
-array-proofs: formal-end-match formal-entry
+.PHONY: array-proofs formal-end-match formal-entry formal-aligned
+array-proofs: formal-end-match formal-entry formal-aligned
 
 formal-end-match:
 	mkdir -p $(FORMAL_DIR)/end_match_read
@@ -127,3 +131,17 @@ formal-entry:
 	  $(FORMAL_DIR)/entry_read/skid_fifo_read_pointer_wrap.sv $(ARRAY_MODELS) tests/formal/entry_read.sv)
 	@$(call run_sby,entry_read,entry_read,proof,PASS)
 	@$(call run_sby,entry_read,entry_read,wrap_fault,FAIL,entry_in_range)
+
+formal-aligned:
+	mkdir -p $(ALIGNED_DIR)
+	cp tests/formal/aligned_read.sby $(ALIGNED_DIR)/
+	$(call patched_copy,aligned_read,tunnel_builder.sv,tunnel_builder_aligned_overrun)
+	$(ASSERT_PATCH) rtl/tunnel_builder.sv tests/formal/aligned_read_assert.patch > $(ALIGNED_DIR)/tunnel_builder_checked.sv
+	$(ASSERT_PATCH) $(ALIGNED_DIR)/tunnel_builder_aligned_overrun.sv tests/formal/aligned_read_assert.patch \
+	  > $(ALIGNED_DIR)/tunnel_builder_overrun_checked.sv
+	@$(call file_list,aligned_read/rtl.f,$(filter-out rtl/tunnel_builder.sv,$(RTL)) \
+	  $(ALIGNED_DIR)/tunnel_builder_checked.sv $(ARRAY_MODELS) tests/formal/aligned_read.sv)
+	@$(call file_list,aligned_read/overrun_fault.f,$(filter-out rtl/tunnel_builder.sv,$(RTL)) \
+	  $(ALIGNED_DIR)/tunnel_builder_overrun_checked.sv $(ARRAY_MODELS) tests/formal/aligned_read.sv)
+	@$(call run_sby,aligned_read,aligned_read,proof,PASS)
+	@$(call run_sby,aligned_read,aligned_read,overrun_fault,FAIL,_witness_\.check_[0-9]+)
