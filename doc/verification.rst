@@ -650,6 +650,91 @@ which keeps a proof sound, or is named here.
 - The runs of mutants 12 and 25 start from any state with the reset high in the first cycle. The runs of mutant 98
   start from zeros, as the mutant check does, and a read past the end of a small memory reads 0 in both copies.
 
+Array reads
+-----------
+
+Synthesis warns of three reads whose index can pass the end of the array. Past the end the simulator reads x and a
+netlist reads any value, so the RTL and the gates could differ in a case that the bench never drives.
+``make array-proofs`` shows at each unit's ports that the index stays inside the array whenever the read is used. It
+is not part of ``make mutant-proofs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - read
+     - array
+     - what bounds the index
+     - assertion
+   * - ``s2_end_match[16 + next_index]``, ``rtl/down_delineator.sv`` line 547
+     - 20 bits
+     - ``late_end``, which is part of the same term, holds ``next_index`` at 3 or less
+     - ``end_match_in_range`` while ``late_end`` and ``end_due_next`` are set
+   * - ``entry[read_pointer]``, ``rtl/skid_fifo.sv`` line 206
+     - 14 entries
+     - ``read_pointer`` is reset to 0 and wraps from 13 to 0
+     - ``entry_in_range``, ``read_pointer`` below 14 in every cycle
+   * - ``aligned[4 * index[2:0] + b]``, ``rtl/tunnel_builder.sv`` line 313
+     - 24 bytes
+     - the read sits under ``index < 6``, and ``b`` is at most 3
+     - ``4 * index[2:0] + b < 24`` on the line after the read
+
+The proofs are set up as follows.
+
+- Each harness in ``tests/formal`` holds one unit with every input free, ``scan_en`` and ``reset`` included. No
+  assumption was needed, so the proofs rely on no rule of the interface note and on no driving unit.
+- The tunnel builder's index is a variable of its lane loop, which a harness cannot reach, so
+  ``tests/formal/aligned_read_assert.patch`` adds the assertion to a copy of the file in the build folder. The patch
+  must apply exactly, so a change to the read's line stops the target.
+- Clock gates are the project's model of the kit cell, and both clock edges are steps (``multiclock on``), so a core
+  cycle takes at least two steps and a flop behind a gate keeps its value.
+- The runs start from zeros, so that a fault's trace runs from the ports. The delineator's and the tunnel builder's
+  bounds hold in any state, because the guard is part of the read's own expression. The skid FIFO's bound holds from
+  its first reset on.
+- The tunnel builder's read is checked in every cycle, whether or not its lanes load. The other two are checked
+  where the table says.
+
+Each planted fault is a patch in ``tests/cases`` applied to a copy of the unit, and must fail on the assertion of its
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 18 12
+
+   * - run
+     - method
+     - result
+     - time
+   * - delineator
+     - k-induction
+     - proved
+     - 2 s
+   * - delineator, ``late_end`` by byte count alone, without its index bound (planted)
+     - k-induction
+     - fails at step 5, as it must
+     - 3 s
+   * - skid FIFO
+     - k-induction
+     - proved
+     - under 1 s
+   * - skid FIFO, ``read_pointer`` wrapping at 14 (planted)
+     - k-induction
+     - fails at step 33, as it must
+     - 4 s
+   * - tunnel builder
+     - k-induction
+     - proved
+     - 2 s
+   * - tunnel builder, guard ``index <= 6`` (planted)
+     - k-induction
+     - fails at step 0, as it must
+     - 2 s
+
+The times are from ``make array-proofs`` at commit ``83cad19``, which took 19 s in all, with other jobs on the
+machine. With ``make -j3`` the three units run side by side in 6 s. In the delineator's trace a DPH is followed by a
+DPP start, and the late end is judged in the DPP's word with ``next_index`` at 11, so bit 27 is read. The skid FIFO's
+trace reads fourteen words from its entries. The tunnel builder's fails on its head inputs alone.
+
 Coverage
 --------
 

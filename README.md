@@ -69,6 +69,7 @@ Every view is rebuilt from a clean checkout with these targets:
 | `make check-faults`, `make own-signoff-faults`, `make handoff-readback-fault` | the own checks on planted faults |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | formal proofs for the surviving mutants (outside CI, about 35 minutes) |
+| `make array-proofs` | formal proofs that three array reads stay inside their arrays (outside CI, under a minute) |
 
 A stage is redone when the content of its inputs changes. `build/` holds every result and can be removed.
 
@@ -81,7 +82,8 @@ The project needs these installed tools:
 - The synthesis tool, the router, the simulator and the equivalence checker named in `tools/README.rst`, which also
   gives their versions and the step each one runs.
 - OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`).
-- rumur (Debian package) for `make model`, and SymbiYosys with Yosys and Yices for `make mutant-proofs`.
+- rumur (Debian package) for `make model`, and SymbiYosys with Yosys and Yices for `make mutant-proofs` and
+  `make array-proofs`.
 
 ## Layout of the repository
 
