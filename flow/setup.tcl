@@ -47,7 +47,7 @@ set placement_density 0.60
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_buffers {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set sram_clock_levels 2        ;# most levels above the leaf buffer's input
+set sram_clock_levels 4        ;# most levels above the leaf buffer's input
 set sram_lead_aim {15 45}      ;# ps at the slow corner, least and most
 set sram_lead_radius 40.0      ;# um, flops around an SRAM
 set clock_cluster_size 24
