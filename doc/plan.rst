@@ -335,11 +335,15 @@ Clocks, resets and modes
   a leaf buffer or a low branch. Chains 0 to 14 are equal runs of the ``clk`` order. Built at commit ``97e2c98`` from
   the placement of run r008, 12,456 of the 13,360 flops follow one on the same leaf, and the flow inserts 4,151 hold
   buffers where run r008 inserted 7,928.
-- Each SRAM's clock pin has a buffer of its own, fed up to two levels above the nearest leaf of the register tree.
-  The flow tries each level with every LVT buffer up to ``BUFx12f`` and keeps the pair whose lead over the flops
-  around the SRAM at SS is nearest 30 ps, since one step of the coarser sizes moved a lead by up to 15 ps. Sizes
-  that leave the clock pin's slew above the tree's aim are skipped. In the same build the 20 SRAMs lead by 19.7 to
-  35.9 ps on the extracted layout.
+- Each SRAM's clock pin has a buffer of its own, fed up to four levels above the nearest leaf of the register tree.
+  The tree stage tries each level with every LVT buffer up to ``BUFx12f`` and keeps the pair whose lead over the
+  flops around the SRAM at SS is nearest 30 ps, since one step of the coarser sizes moved a lead by up to 15 ps. Sizes
+  that leave the clock pin's slew above the tree's aim are skipped. Two levels were too few in run r012, where three
+  downstream SRAMs led by 8 ps or less with the strongest choice.
+- Routing moves the leads by up to 20 ps from the tree stage's estimate, so the ECO stage measures them again on its
+  own extraction of the routed layout, midway between early and late arrival at SS. An SRAM less than 3 ps inside the
+  window gets its level and size chosen again, from every level of its branch between leaf and root, and its nets
+  are routed again before the timing repair. The 3 ps cover the difference between this extraction and sign-off's.
 
 Floorplan
 ---------
