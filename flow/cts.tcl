@@ -148,20 +148,7 @@ proc sram_lead {iterm pins} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $own}]
 }
 
-proc buffer_drive {name} {
-  regexp {^BUFx([0-9]+)} $name -> drive
-  return $drive
-}
-set most_drive [tcl::mathfunc::max {*}[lmap name $sram_clock_buffers {buffer_drive $name}]]
-set lead_buffers {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    set name [$master getName]
-    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_L$} $name] && [buffer_drive $name] <= $most_drive} {
-      lappend lead_buffers $name
-    }
-  }
-}
+set lead_buffers [sram_lead_buffers]
 puts "CTS SRAM clock buffers tried: [lsort -dictionary $lead_buffers]"
 
 set aim_middle [expr {([lindex $sram_lead_aim 0] + [lindex $sram_lead_aim 1]) / 2.0}]

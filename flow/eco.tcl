@@ -252,20 +252,7 @@ proc report_slack {title routed} {
 # Each SRAM outside the window gets its feed level and its buffer's size chosen again, from the levels of its branch
 # between the leaf and the root and every LVT size up to the largest listed. The placement estimate gives each
 # choice's change of the pin's arrival, which is added to the extracted lead.
-proc buffer_drive {name} {
-  regexp {^BUFx([0-9]+)} $name -> drive
-  return $drive
-}
-set most_drive [tcl::mathfunc::max {*}[lmap name $sram_clock_buffers {buffer_drive $name}]]
-set lead_buffers {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    set name [$master getName]
-    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_L$} $name] && [buffer_drive $name] <= $most_drive} {
-      lappend lead_buffers $name
-    }
-  }
-}
+set lead_buffers [sram_lead_buffers]
 
 # The tree's nets above a feed up to the root, and below it towards the SRAM down to a leaf.
 proc feed_levels {feed iterm} {

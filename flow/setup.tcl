@@ -157,6 +157,23 @@ proc buffer_root {net} {
   }
 }
 
+# Every LVT buffer of the kit up to the largest listed for the SRAM clock pins.
+proc sram_lead_buffers {} {
+  global sram_clock_buffers
+  set drives [lmap name $sram_clock_buffers {regexp -inline {^BUFx([0-9]+)} $name}]
+  set most_drive [tcl::mathfunc::max {*}[lmap match $drives {lindex $match 1}]]
+  set found {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_L$} $name -> drive] && $drive <= $most_drive} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
 proc connect_supplies {} {
   set sensor_pattern ^[regsub -all {[\[\]\\.$^*+?(){}|]} [[sensor_instance] getName] {\\&}]$
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
