@@ -49,7 +49,7 @@ module regenerator (
 
   // COUNTER INCREMENTS
   output logic [1:0]       replays,
-  output logic [1:0]       store_errors,
+  output logic [3:0]       store_errors,
 
   // TIME FOR THE TIMESTAMP TABLES
   output logic [23:0]      now,
@@ -294,12 +294,10 @@ module regenerator (
   );
 
   // COUNTERS
-  // Up to ten store errors can fall in one cycle. They are registered as events, summed a cycle later,
-  // and wait in a small count that leaves two a cycle.
+  // Up to ten store errors can fall in one cycle, and back-to-back LGOODs on both sides raise four a cycle for as
+  // long as they last. All of a cycle's errors are therefore passed on together in the next cycle, and none waits.
   logic [9:0] error_flags;
   logic [3:0] error_events;
-  logic [3:0] errors_waiting;
-  logic [4:0] errors_total;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -317,22 +315,13 @@ module regenerator (
     end
   end
 
-  assign errors_total = {1'b0, errors_waiting} + {1'b0, error_events};
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      replays        <= 2'd0;
-      store_errors   <= 2'd0;
-      errors_waiting <= 4'd0;
+      replays      <= 2'd0;
+      store_errors <= 4'd0;
     end else begin
-      replays <= {1'b0, down_replay_counted};
-      if (errors_total >= 5'd2) begin
-        store_errors   <= 2'd2;
-        errors_waiting <= (errors_total > 5'd17) ? 4'd15 : 4'(errors_total - 5'd2);
-      end else begin
-        store_errors   <= errors_total[1:0];
-        errors_waiting <= 4'd0;
-      end
+      replays      <= {1'b0, down_replay_counted};
+      store_errors <= error_events;
     end
   end
 

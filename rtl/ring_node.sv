@@ -31,7 +31,7 @@ module ring_node (
   input  logic [1:0]  up_crc32_errors,
   input  logic [1:0]  up_dropped,
   input  logic [1:0]  replays,
-  input  logic [1:0]  store_errors,
+  input  logic [3:0]  store_errors,
 
   // SENSOR STATUS
   input  logic [9:0]  sensor_code,
@@ -84,7 +84,7 @@ module ring_node (
   logic [31:0] response_data;
   logic        response_known;
 
-  logic [1:0]  counter_increment [COUNTERS];
+  logic [3:0]  counter_increment [COUNTERS];
   logic [15:0] counter_value [COUNTERS];
 
   // RING SIDE
@@ -208,16 +208,16 @@ module ring_node (
   end
 
   // EVENT COUNTERS
-  assign counter_increment[0]  = down_crc5_errors;
-  assign counter_increment[1]  = down_crc16_errors;
-  assign counter_increment[2]  = down_crc32_errors;
-  assign counter_increment[3]  = down_framing_errors;
-  assign counter_increment[4]  = up_hec_errors;
-  assign counter_increment[5]  = up_crc5_errors;
-  assign counter_increment[6]  = up_crc16_errors;
-  assign counter_increment[7]  = up_crc32_errors;
-  assign counter_increment[8]  = up_dropped;
-  assign counter_increment[9]  = replays;
+  assign counter_increment[0]  = 4'(down_crc5_errors);
+  assign counter_increment[1]  = 4'(down_crc16_errors);
+  assign counter_increment[2]  = 4'(down_crc32_errors);
+  assign counter_increment[3]  = 4'(down_framing_errors);
+  assign counter_increment[4]  = 4'(up_hec_errors);
+  assign counter_increment[5]  = 4'(up_crc5_errors);
+  assign counter_increment[6]  = 4'(up_crc16_errors);
+  assign counter_increment[7]  = 4'(up_crc32_errors);
+  assign counter_increment[8]  = 4'(up_dropped);
+  assign counter_increment[9]  = 4'(replays);
   assign counter_increment[10] = store_errors;
 
   for (genvar index = 0; index < COUNTERS; index++) begin : counters

@@ -2,7 +2,7 @@
 module saturating_counter (
   input  logic        clk,
   input  logic        reset,
-  input  logic [1:0]  increment,
+  input  logic [3:0]  increment,
   input  logic        clear,
   output logic [15:0] count
 );
@@ -11,7 +11,7 @@ module saturating_counter (
   logic [15:0] count_next;
 
   // A carry out holds the count at its maximum
-  assign sum        = {1'b0, count} + {15'd0, increment};
+  assign sum        = {1'b0, count} + {13'd0, increment};
   assign count_next = sum[15:0] | {16{sum[16]}};
 
   // Clear wins over an event in the same cycle

@@ -93,7 +93,7 @@ module usb3_adapter (
   logic [1:0]  up_delineator_dropped;
   logic [1:0]  up_dropped;
   logic [1:0]  replays;
-  logic [1:0]  store_errors;
+  logic [3:0]  store_errors;
 
   // HEADER PACKET AND LINK COMMAND EVENTS
   logic             down_hp_valid;
