@@ -28,24 +28,23 @@ define file_list
 printf '%s\n' $(abspath $(2)) > $(FORMAL_DIR)/$(1)
 endef
 
-# STORE ERRORS, MUTANT 12
-# The original regenerator and the mutated one share their inputs, and their error flags are cut and tied together.
+# STORE ERRORS
+# The regenerator's error flags are cut, and the harness sums what they raise against what reaches the register.
+# The planted faults are the earlier take of two a cycle with its waiting count clipped at 15, and one flag left out
+# of the sum.
 formal-store-errors:
-	mkdir -p $(FORMAL_DIR)/store_errors_lag
-	cp tests/formal/store_errors_lag.sby $(FORMAL_DIR)/store_errors_lag/
-	$(call patched_copy,store_errors_lag,regenerator.sv,mutant_12_errors_total_bit1,regenerator_mutant)
-	$(call patched_copy,store_errors_lag,regenerator.sv,regenerator_lost_error,regenerator_mutant)
-	sed -e 's/^module regenerator\b/module regenerator_mutant/' rtl/regenerator.sv \
-	  > $(FORMAL_DIR)/store_errors_lag/regenerator_unmutated.sv
-	@$(call file_list,store_errors_lag/rtl.f,$(RTL) $(FORMAL_BOXES) tests/formal/store_errors_lag.sv)
-	@$(call file_list,store_errors_lag/mutant.f,$(FORMAL_DIR)/store_errors_lag/mutant_12_errors_total_bit1.sv)
-	@$(call file_list,store_errors_lag/lost_error.f,$(FORMAL_DIR)/store_errors_lag/regenerator_lost_error.sv)
-	@$(call file_list,store_errors_lag/unmutated.f,$(FORMAL_DIR)/store_errors_lag/regenerator_unmutated.sv)
-	@$(call run_sby,store_errors_lag,store_errors_lag,proof,PASS)
-	@$(call run_sby,store_errors_lag,store_errors_lag,unmutated,PASS)
-	@$(call run_sby,store_errors_lag,store_errors_lag,lost_error,FAIL,exact_lead)
-	@$(call run_sby,store_errors_lag,store_errors_lag,one_cycle_lag,FAIL,caught_up)
-	@$(call run_sby,store_errors_lag,store_errors_lag,clipped_drift,PASS,drifted)
+	mkdir -p $(FORMAL_DIR)/store_errors_count
+	cp tests/formal/store_errors_count.sby $(FORMAL_DIR)/store_errors_count/
+	$(call patched_copy,store_errors_count,regenerator.sv,regenerator_clipped_errors)
+	$(call patched_copy,store_errors_count,regenerator.sv,regenerator_lost_error)
+	@$(call file_list,store_errors_count/rtl.f,$(filter-out rtl/regenerator.sv,$(RTL)) $(FORMAL_BOXES) \
+	  tests/formal/store_errors_count.sv)
+	@$(call file_list,store_errors_count/regenerator.f,rtl/regenerator.sv)
+	@$(call file_list,store_errors_count/clipped.f,$(FORMAL_DIR)/store_errors_count/regenerator_clipped_errors.sv)
+	@$(call file_list,store_errors_count/lost_error.f,$(FORMAL_DIR)/store_errors_count/regenerator_lost_error.sv)
+	@$(call run_sby,store_errors_count,store_errors_count,proof,PASS)
+	@$(call run_sby,store_errors_count,store_errors_count,clipped,FAIL,none_lost)
+	@$(call run_sby,store_errors_count,store_errors_count,lost_error,FAIL,none_lost)
 
 # UPSTREAM BUFFER OVERFLOW, MUTANT 25
 # The proof is on the unmutated RTL, since the mutant only ties to 0 the overflow that it shows to be 0. The mutant's
