@@ -811,15 +811,43 @@ is ignored and reports ``0x01``.
    * - upstream
      - A stream header packet reaches the merge point with no forwarded header packet of its port outstanding.
 
-Up to ten of these events can fall in one cycle. ``STORE_ERRORS`` takes at most two a cycle, and the rest wait, up to
-15, to be counted in the following cycles.
+``STORE_ERRORS`` counts every one of these events, at any rate that the ports allow, until it saturates. Up to ten
+can fall in one cycle, and back-to-back LGOOD_n on both sides raise four a cycle for as long as they last. Each event
+is in the count from a fixed edge. For an event raised by a packet, the edge is counted from edge N, at which
+``west_rx`` or ``east_rx`` takes the last word of that packet.
 
-RC counters saturate at ``0xFFFF`` and are cleared only by a write or a core reset. CRC errors are counted for every
-packet checked, including an upstream header packet that the receive filter then drops. Every counter but
-``STORE_ERRORS`` counts at most two events a word. ``UP_HEC_ERRORS`` counts failed headers and ``sof`` bits inside
-packets. A write of any value clears one. When a clear and an event fall in the same core cycle, the clear wins and
-the counter reads 0 afterwards. Each error is counted once, where it is first seen, so a packet with a bad CRC-5 in
-both of its words counts once.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - event
+     - in the count after
+   * - An LGOOD_n from east finds a copy of another HSN at the head.
+     - edge N + 5
+   * - An LGOOD_n from west releases no copy.
+     - edge N + 6
+   * - A header packet from either side goes without a copy.
+     - edge N + 6
+   * - A copy finds its port's queue of copy numbers full.
+     - edge N + 7
+   * - A copy is released at a timeout.
+     - the third edge after the release
+   * - A stream header packet reaches the merge point with no forwarded header packet of its port outstanding.
+     - the fourth edge after the merge point takes it
+
+A header packet is captured in the cycle that ends at edge N + 4, and its copy becomes overdue ``REPLAY_TIMEOUT``
+cycles after that or after its last replay read. The scan releases an overdue copy within 14 cycles. Each capture
+into the same store in that time adds at most one cycle. Downstream, a replay of the other port's copy in that time
+adds 2 cycles and every cycle in which the replay waits at the merge point.
+
+RC counters saturate at ``0xFFFF`` and are cleared only by a write or a core reset. A read returns the register as it
+stands after the third ``clk`` edge that follows ``ring_clk`` edge e + 2, where edge e takes the request's last byte.
+CRC errors are counted for every packet checked, including an upstream header packet that the receive filter then
+drops. Every counter but ``STORE_ERRORS`` counts at most two events a word. ``UP_HEC_ERRORS`` counts failed headers
+and ``sof`` bits inside packets. A write of any value clears one. When a clear and an event fall in the same core
+cycle, the clear wins and the counter reads 0 afterwards. For ``STORE_ERRORS`` the event's cycle is the one that ends
+at the edge given in the table above. Each error is counted once, where it is first seen, so a packet with a bad CRC-5
+in both of its words counts once.
 
 Thermal sensor
 --------------

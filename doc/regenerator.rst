@@ -338,3 +338,49 @@ meets a low-power hold, which no bench run drives.
   packets and queues the numbers of copied packets only, pushed at capture.
 - The model restarts a retry at once on a second LBAD and drops the resend in flight. The RTL lets that resend go
   first.
+
+Store error count
+~~~~~~~~~~~~~~~~~
+
+Ten flags feed ``STORE_ERRORS``. They are registered together, summed, and passed to the counter in the next cycle
+as one increment of 0 to 10. Nothing waits, so every event reaches the register a fixed number of cycles after it is
+raised. We sized the increment from the highest rates that the ports allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - flags
+     - per cycle
+     - limit
+   * - refused capture, one a store
+     - 2
+     - a store captures at most one header packet a cycle
+   * - LGOOD_n that releases no copy (west) or finds another HSN at the head (east)
+     - 4
+     - two link command starts a word on each side
+   * - release at a timeout, one a store
+     - 2
+     - a scan decides at most once in 6 cycles
+   * - full copy number queue, take at the merge point with nothing outstanding, one a port
+     - 2
+     - one capture and one take a cycle
+
+The sustained rate follows from what each event needs.
+
+- An LGOOD_n on an empty upstream list, or one that finds another HSN at the head of a downstream list, counts every
+  time and leaves the list as it was, so the next one counts too. The host can send 8-byte LGOOD_n back to back, two
+  a word, and the far end can send two tunneled ones a word. Four events a cycle can therefore go on without end.
+- Every other event needs a header packet of its own. A 20-byte header packet never starts twice in a 16-byte word,
+  and each side carries at most 0.8 of them a cycle. Downstream, a header packet raises at most one event (a refusal,
+  or the release of its copy). Upstream it raises at most two (a copy that finds the queue full, and the copy's
+  release). A take at the merge point with nothing outstanding needs more takes than forwarded packets, which only a
+  fault gives.
+- Per byte, an LGOOD_n raises one event in 8 and a header packet at most one in 10, so no mix of the two beats four a
+  cycle for long. Above that rate come only short bursts, such as the releases of copies taken earlier.
+
+Four a cycle sustained, with peaks of ten, is twice what the first counter took, so any waiting count overflows under
+back-to-back LGOOD_n. The earlier count, clipped at 15, overflowed in the eighth such cycle and then lost two events
+a cycle. Taking the whole sum each cycle removes the waiting count and its compare (4 flops) and widens
+``store_errors`` to 4 bits (2 flops). The counter module's increment is 4 bits wide, and the other ten counters tie
+the upper two bits to 0.
