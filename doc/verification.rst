@@ -483,13 +483,11 @@ it caught 28 and 17. Two of its five survivors are now caught, and three stand:
   into long bursts of ``test=bulk_replay``.
 - ``rtl/regenerator.sv:272``, ``errors_total >= 2`` with bit 1 of the sum stuck at 0. The compare then sees 2 as 0
   and 3 as 1, so at a total of 3 the mutant counts three errors at once where the RTL counts two and keeps one
-  waiting. We proved that the mutant never waits longer than the RTL and that, until a waiting count is clipped at
-  15, its count leads the RTL's by exactly the RTL's extra waiting count. Once the RTL's waiting count drains, the
-  two counts agree. The lead is not limited to one cycle, though. Three words with three errors each leave the RTL
-  two cycles behind. A clipped count also parts them for good. Three errors in one word and 21 in the next three
-  leave the RTL's count one lower than the mutant's for ever after. A port test could see that, but the note
-  defines neither the waiting count nor its clip, so such a test would hold the RTL to a choice that the note does
-  not make.
+  waiting. The analysis of this survivor showed that the waiting count clips at 15 and loses events, which
+  back-to-back LGOOD_n on both sides reach in eight cycles. Since commit ``67831c1`` the regenerator passes a
+  cycle's whole count on in the next cycle, and the waiting count and the mutated line are gone. The proof below
+  shows that no store error is lost. On that RTL ``make bench`` passes all twelve runs in 15.7 s. The mutant check
+  has not been run on it.
 - ``rtl/usb3_adapter.sv:272``, the buffer's overflow stuck at 0 in ``UP_DROPPED``. We proved that the overflow is 0
   under any input and any reader that reads only while the buffer is not empty, so the mutant changes no output.
   A word without a credit is refused before the buffer, and the credits owed, granted, held by the switch and
@@ -561,68 +559,59 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
    :header-rows: 1
    :widths: 14 36 14 12 24
 
-   * - mutant
+   * - subject
      - run
      - method
      - result
      - time
-   * - 12
-     - the mutant beside the RTL
+   * - store errors
+     - every raised error counted, one cycle later, and the register's count up to ``0xFFFF``
      - k-induction
      - proved
      - 1 s
-   * - 12
-     - the RTL beside itself
+   * - store errors
+     - two taken a cycle and the rest waiting up to 15 (planted)
      - k-induction
-     - proved
+     - fails at step 13, as it must
      - 1 s
-   * - 12
-     - one error lost in the copy (planted)
+   * - store errors
+     - one flag left out of the sum (planted)
      - k-induction
-     - fails at step 2, as it must
-     - under 1 s
-   * - 12
-     - claim that the RTL reaches the mutant's count a cycle later
-     - bounded, 12 steps
-     - refuted at step 5
-     - under 1 s
-   * - 12
-     - a clipped count leaves the two apart
-     - cover, 30 steps
-     - reached at step 13
+     - fails at step 12, as it must
      - 1 s
-   * - 25
+   * - mutant 25
      - credit balance and no overflow
      - k-induction
      - proved
      - 4 s
-   * - 25
+   * - mutant 25
      - one credit too many after reset (planted)
      - k-induction
      - fails at step 1, as it must
      - 1 s
-   * - 98
+   * - mutant 98
      - the delineator beside its mutated copy, every output bit
      - bounded, 12 steps
      - fails at step 3
      - 10 s
-   * - 98
+   * - mutant 98
      - the adapter beside itself
      - bounded, 10 steps
      - no difference
      - 94 s
-   * - 98
+   * - mutant 98
      - the adapter beside a copy with a one-stage reset synchronizer (planted)
      - bounded, 12 steps
      - fails at step 3, as it must
      - 48 s
-   * - 98
+   * - mutant 98
      - the adapter beside its mutated copy
      - ABC pdr
      - undecided, time-out
      - 30 min
 
-The times are from ``make mutant-proofs`` at commit ``a4d1f59``, with other jobs on the machine. A step is a cycle
+The times are from ``make mutant-proofs`` at commit ``a4d1f59``, with other jobs on the machine, and those of the
+store error rows from ``make formal-store-errors`` at commit ``9f8dbd0``. A step is a cycle
 except in the runs of mutant 98, where both clocks are inputs and a core cycle takes at least two steps.
 
 The proof of mutant 98 is the one run that fails, so the target fails. ABC's pdr stopped at its 30 minute limit in
@@ -635,19 +624,19 @@ in 17 minutes. Eleven steps are about five core cycles, too few for a word to re
 The harnesses simplify the design as follows. Each simplification either allows more behaviour than the design has,
 which keeps a proof sound, or is named here.
 
-- The runs of mutants 12 and 25 and of the delineator alone hold ``scan_en`` at 0. The adapter pair leaves the scan
-  inputs free, the same in both copies.
+- The runs of mutant 25 and of the delineator alone hold ``scan_en`` at 0. The store error proof leaves it free, and
+  the adapter pair leaves the scan inputs free, the same in both copies.
 - Kit memories and the sensor are empty boxes whose outputs are free. In the runs of mutant 98 each box of the
   mutated copy takes the original's outputs and checks that its own pins agree while the macro is enabled.
-- In the runs of mutants 12 and 25 every flop behind a clock gate is cut to a free value. In the runs of mutant 98
+- In the store error proof and the runs of mutant 25 every flop behind a clock gate is cut to a free value. In the runs of mutant 98
   the gates are the project's model of the kit cell, a latch open while the clock is low, and Yosys turns every
   clock and latch into logic of one global clock (``multiclock on``).
-- The regenerator's error flags are cut in both copies and tied together. Any sequence of error flags is allowed,
-  including ones the header stores may never raise, so the two cycle lag and the clipped count are shown at the
-  regenerator's ports and not yet at the adapter's.
+- The regenerator's error flags are cut. Any set of the ten is allowed in any cycle, including sets that the header
+  stores never raise, so the proof covers the count from the flags to the register and not the raising of the
+  flags. The counter is the ring node's own module, driven by the regenerator, with a free clear.
 - The reader of the upstream buffer is any reader that reads only while the buffer is not empty. The RTL's own
   assertion ``read_when_empty`` checks the decapsulator for that in simulation.
-- The runs of mutants 12 and 25 start from any state with the reset high in the first cycle. The runs of mutant 98
+- The store error proof and the runs of mutant 25 start from any state with the reset high in the first cycle. The runs of mutant 98
   start from zeros, as the mutant check does, and a read past the end of a small memory reads 0 in both copies.
 
 Coverage
@@ -695,7 +684,8 @@ Two branches stay uncovered:
 - ``link_responder.sv:181``, a keepalive timer held at its maximum. It takes 2^20 idle cycles, more than all
   twelve runs together.
 - ``regenerator.sv:274``, more than 17 store errors pending at once. It takes four store errors in every word for
-  seven words, and the count then depends on how the words of the two streams line up.
+  seven words, and the count then depends on how the words of the two streams line up. Commit ``67831c1`` removes
+  that branch with the waiting count.
 
 In the closing run r012 (commit ``a286fd2``) the twelve runs reach 99.8% of the lines (2,083 of 2,087) and 99.7%
 of the branches (887 of 890). The lines not reached are a resend cancelled when its copy is released
@@ -918,7 +908,7 @@ Not covered
 
 - Counter saturation at 0xFFFF and a clear and an event in the same cycle. The limit of two events a word is
   reached only by start flags inside a packet (``UP_HEC_ERRORS``) and by framing errors. More than two store errors
-  in one word, which the regenerator carries to later cycles, are not driven.
+  in one cycle are not driven. The store error proof covers any number.
 - A word on ``east_rx`` whose ``keep`` ends inside a packet, a start without ``sof``, HopID bit 7 and the bits of
   header byte 1 that are not checked.
 - Byte enables of words other than a burst's last are always set.

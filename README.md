@@ -68,7 +68,7 @@ Every view is rebuilt from a clean checkout with these targets:
 | `make equivalence` | placed netlist against the RTL |
 | `make check-faults`, `make own-signoff-faults`, `make handoff-readback-fault` | the own checks on planted faults |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make mutant-proofs` | formal proofs for the surviving mutants (outside CI, about 35 minutes) |
+| `make mutant-proofs` | formal proofs for the store error count and the surviving mutants (outside CI, about 35 minutes) |
 
 A stage is redone when the content of its inputs changes. `build/` holds every result and can be removed.
 
@@ -110,8 +110,9 @@ The design is not signed off. `signoff/pending` lists every open item with its f
   undecided after 30 minutes; `make mutant-proofs` fails on it. Two more survivors of the mutant check stand: the
   reset value of the local retry's `last_started`, which a new bench check caught as a hand-made mutant but not in
   the check's own draw (cause not found), and a load enable of the up delineator, argued unobservable in
-  `doc/verification.rst`. The store error counter's survivor is visible at the ports only through the counter's
-  clip at 15 waiting events, which the interface note does not define, so no test is written for it.
+  `doc/verification.rst`. The store error counter's survivor led to a fix: the counter no longer clips at 15
+  waiting events and loses the rest, and a proof shows that no event is lost. The mutant check has not been run
+  since.
 - A stall of `west_tx` that begins after a resend read and outlasts the copy's `REPLAY_TIMEOUT` can still send a
   released copy (review table, row B2); the interface note asks for a timeout well above the host's acknowledgment
   time.
