@@ -288,9 +288,9 @@ proc feed_levels {feed iterm} {
   return $levels
 }
 
-# A second round takes the SRAMs that the estimate missed.
+# Further rounds take the SRAMs that the estimate missed, or that a shared feed moved.
 set aim_middle [expr {([lindex $sram_lead_aim 0] + [lindex $sram_lead_aim 1]) / 2.0}]
-for {set round 1} {$round <= 2 && [dict size $leads_outside] > 0} {incr round} {
+for {set round 1} {$round <= 3 && [dict size $leads_outside] > 0} {incr round} {
   begin_round
   set_parasitic_estimates
   estimate_parasitics -placement
