@@ -1099,7 +1099,9 @@ module usb3_adapter_tb;
   // RETRY ORDER AFTER CORE RESET
   // Port 0's retry waits for the end of its low-power hold, which comes with the LPMA that answers the host's LAU.
   // The host's LBAD for port 1 follows the LAU by lead cycles, and at one lead both retries can start in the same
-  // cycle. The port that goes first then depends only on the port of the last retry started.
+  // cycle. The port that goes first then depends only on the port of the last retry started. Every pair also runs
+  // after one more idle cycle, since the order must not change with the time since that retry or the reset, and a
+  // choice that flips with every idle cycle would pass at one parity.
   task automatic wait_lrty(bit port, longint counted, string what);
     longint start;
     start = cycle;
@@ -1109,11 +1111,12 @@ module usb3_adapter_tb;
       bench_error($sformatf("no LRTY on port %0d %s", port, what));
   endtask
 
-  task automatic retry_pair(int lead, output bit first);
+  task automatic retry_pair(int lead, int idle, output bit first);
     longint start;
     longint counted[2];
     bit seen[2];
     int answer;
+    cycles(idle);
     answer = u_west.answer_lgo;
     u_west.answer_lgo = 0;
     u_switch.send(0, traffic.link(lgo(1)));
@@ -1149,31 +1152,39 @@ module usb3_adapter_tb;
   endtask
 
   task automatic retry_order_after_reset();
-    bit first[3][20];
+    bit first[2][3][20];                // added idle cycles, state before the pair, lead
     bit tie_seen;
     longint counted;
     for (int lead = 0; lead < 20; lead++)
-      for (int state = 0; state < 3; state++) begin
-        if (state < 2) begin
-          counted = u_west.lrtys_seen[state];
-          u_west.send_lbad(state);
-          wait_lrty(state, counted, "for a lone LBAD");
-          cycles(20);
+      for (int idle = 0; idle < 2; idle++)
+        for (int state = 0; state < 3; state++) begin
+          if (state < 2) begin
+            counted = u_west.lrtys_seen[state];
+            u_west.send_lbad(state);
+            wait_lrty(state, counted, "for a lone LBAD");
+            cycles(20);
+          end
+          else begin
+            core_reset(4);
+            wait (!quiet);
+            cycles(40);
+          end
+          retry_pair(lead, idle, first[idle][state][lead]);
         end
-        else begin
-          core_reset(4);
-          wait (!quiet);
-          cycles(40);
-        end
-        retry_pair(lead, first[state][lead]);
-      end
+
+    // Orders against those without the added cycle
     tie_seen = 0;
     for (int lead = 0; lead < 20; lead++) begin
-      if (first[0][lead] != first[1][lead])
+      if (first[0][0][lead] != first[0][1][lead])
         tie_seen = 1;
-      if (first[2][lead] != first[1][lead])
-        bench_error($sformatf("after a core reset port %0d's retry went first at lead %0d, unlike after port 1's",
-                              first[2][lead], lead));
+      for (int state = 0; state < 2; state++)
+        if (first[1][state][lead] != first[0][state][lead])
+          bench_error($sformatf("after port %0d's retry the first retry at lead %0d changed with one more idle cycle",
+                                state, lead));
+      for (int idle = 0; idle < 2; idle++)
+        if (first[idle][2][lead] != first[0][1][lead])
+          bench_error($sformatf("after a core reset and %0d added idle cycles, port %0d's retry went first at lead %0d",
+                                idle, first[idle][2][lead], lead));
     end
     if (!tie_seen)
       bench_error("no lead let both retries start in the same cycle");
