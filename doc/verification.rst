@@ -173,7 +173,8 @@ Runs
        over 800 cycles from 300 cycles later, and no word dropped for want of a credit. Downstream, one empty
        ``east_tx`` word is allowed for each lone link command from the host right behind a burst that ends in 8
        bytes, as the interface note allows. Then one reset in traffic with ``scan_mode`` high, which the adapter
-       must enter and leave at edge 1.
+       must enter and leave at edge 1. Last, the order of two local retries that become ready together, after a
+       lone retry of each port and after a core reset (see Mutants).
      - review finding 7
    * - ``test=ring_vs_reset``
      - 130 ring reads and writes of ``REPLAY``, with ``rst_n`` falling from the cycle the request is issued to 320
@@ -469,10 +470,10 @@ In the closing run r012 (commit ``a286fd2``) the mutant check caught 28 of 30 ov
 control logic, against bars of 26 and 14. Its five survivors are the store error counter's compare
 (``rtl/regenerator.sv``), the upstream buffer's overflow in ``UP_DROPPED`` (proved unreachable below), the load
 enable of the up delineator's header position 1 (argued below), the reset term of the stage 1 clock gate (proof
-undecided below), and the reset value of the local retry's ``last_started``. The bench's new retry-order check
-failed on a hand-made copy of that last mutant but passes on the check's own draw of it, and the cause was not
-found before the run, so it stands as a survivor without a test that catches it. The text below gives each
-survivor's state as the earlier runs left it.
+undecided below), and the reset value of the local retry's ``last_started``. The bench's retry-order check
+failed on a hand-made copy of that last mutant but passed on the check's own draw of it. The check's draw is not
+the hand-made copy, and the phase now catches it too, as described below the table of survivors. The text below
+gives each survivor's state as the earlier runs left it.
 
 The mutant check (``signoff run signoff/usb3_adapter.toml --only mutants -j 4``, the same tree) caught 28 of
 30 mutants over all modules and 19 of 20 in control logic, against bars of 26 and 14. Before this revision
@@ -514,7 +515,7 @@ of existing runs, and the third changes no output.
      - phase
      - on the mutant
    * - 109
-     - ``rtl/local_retry.sv``, the reset value of ``last_started`` inverted
+     - ``rtl/local_retry.sv``, the reset value of ``last_started`` inverted (the hand-made copy)
      - ``retry_order_after_reset`` in ``test=core_reset,seed=3``
      - fails, port 1's retry went first after the reset at lead 2, where it goes second after port 1's retry
    * - 94
@@ -533,9 +534,60 @@ Both ports' retries become ready in one cycle only where one port's low-power ho
 in the cycle in which the other port's LBAD, or an LXU that ends its own hold, is decoded. Two LBADs never come
 together, since the link commands of one ``west_rx`` word belong to one port. The phase holds port 0 with an LGO_U1
 from east, sends port 0's LBAD, then the LAU, and port 1's LBAD 0 to 19 cycles behind it. Each lead is run after a
-lone retry of port 1, after a lone retry of port 0 and after a core reset. At every lead the order after the reset
-must be the order after port 1's retry, and at some lead the orders after the two lone retries must differ, which
-shows that the tie was reached.
+lone retry of port 1, after a lone retry of port 0 and after a core reset, and each of these once more with one
+idle cycle added ahead of the pair. At every lead the order after the reset must be the order after port 1's retry,
+the order after each lone retry must not change with the added cycle, and at some lead the orders after the two lone
+retries must differ, which shows that the tie was reached. The tie comes at lead 2 on the RTL.
+
+The check's draw of mutant 109 (``rtl/local_retry.sv:160``, the value after ``if (reset) begin`` inverted in the
+logic of ``last_started``) differs from the hand-made copy. Yosys folds the reset into the register's next value,
+``reset | (start ? start_port : last_started)``, and the mutant inverts that whole term. In reset the register then
+takes 0, on a start it takes the port that did not start, and in every other cycle it inverts itself. At a tie the
+port that goes first then follows the parity of the cycles since the last start or the end of the reset. The phase
+reached the tie a fixed number of cycles after each of them, and at that parity the mutant chose port 0 after port
+1's retry and after the reset and port 1 after port 0's retry, as the RTL does. The added idle cycle flips the
+parity, so the mutant now fails the phase on all three comparisons at lead 2:
+
+.. code-block:: text
+
+   ERROR cycle 30742: after port 0's retry the first retry at lead 2 changed with one more idle cycle
+   ERROR cycle 30742: after port 1's retry the first retry at lead 2 changed with one more idle cycle
+   ERROR cycle 30742: after a core reset and 1 added idle cycles, port 1's retry went first at lead 2
+   BENCH FAIL
+
+We ran ``test=core_reset,seed=3`` as the check does, with the bench built against the check's mutated netlist of
+run r012 (the RTL has not changed since) and ``+signoff_mutant=109``, and the same run on two hand-made copies of
+``rtl/local_retry.sv`` in the ordinary build. The bench of ``ccba3a1`` is the one before the added cycle, that of
+``fb8d166`` the one after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - design
+     - bench of ``ccba3a1``
+     - bench of ``fb8d166``
+   * - RTL
+     - PASS
+     - PASS
+   * - check's draw of mutant 109, mutated netlist
+     - PASS
+     - FAIL
+   * - RTL copy with the next value inverted as in the draw
+     - PASS
+     - FAIL
+   * - RTL copy with the reset value 0 (the hand-made copy)
+     - FAIL
+     - FAIL
+
+On the hand-made copy the bench of ``ccba3a1`` printed ``after a core reset port 1's retry went first at lead 2,
+unlike after port 1's``. The added pairs lengthen ``test=core_reset,seed=3`` from 28,607 to 37,132 cycles.
+
+Sign-off's check on ``fb8d166`` (``--only design,bench,mutants -j 3``) drew the same mutants as run r012 and
+caught 28 of 30 over all modules and 18 of 20 in control logic, against bars of 26 and 14. Mutant 109 is caught by
+``test=core_reset,seed=3`` with the lines above. The four survivors are the store error counter's compare (14), the
+buffer's overflow in ``UP_DROPPED`` (27), the load enable of header position 1 (91) and the reset term of the
+stage 1 clock gate (105), as described above. Its bench check passed all twelve runs in 27.4 s of simulation.
 
 Under mutant 94 each decrement that no grant offsets also inverts bit 9 of the count, and the bench's steady
 traffic keeps the count near 1024, where the inversions cancel in pairs. The phase withholds grants until the
