@@ -11,6 +11,10 @@ const
   UPSTREAM     : false; -- the upstream slice with its local retry in place of the downstream slice
   FLIGHT       : 2;     -- header packets between the capture and the merge point
   FAULTS       : 2;     -- bad CRC-16 from the far end or a hit on the local link, upstream only
+  STALL        : false; -- west_tx may stall behind the west packer, upstream only
+  PACKER       : 1;     -- items the west packer holds behind a stalled west_tx
+  SENT_REPORT  : true;  -- a resend counts as sent when the packer reports that it has left west_tx
+  OTHER_RETRY  : true;  -- the other port's retry, upstream only
 
 -- TYPES
 
@@ -52,6 +56,15 @@ type
   read_t  : enum { READ_IDLE, READ_ACCESS, READ_FIRST, READ_SECOND };  -- macro, then two register stages
   other_t : enum { OTHER_IDLE, OTHER_PENDING, OTHER_RUNNING };          -- the other port's retry
   event_t : enum { NO_EVENT, OTHER_LBAD, OTHER_DONE };
+
+  west_kind_t : enum { WEST_LRTY, WEST_RESEND, WEST_STREAM };
+  west_item_t : record
+    kind  : west_kind_t;
+    index : index_t;
+    crc   : boolean;    -- stream item
+    slot  : slot_t;     -- resend, with the tag of the copy that was read
+    tag   : boolean;
+  end;
 
 -- STATE
 
@@ -98,6 +111,10 @@ var
   receiver_acked : count_t;   -- LGOODs that reached the adapter
   faults_left    : 0..FAULTS;
   timer_loss     : boolean;   -- the timer released a copy the receiver still lacked
+  packer         : array [0..PACKER - 1] of west_item_t;
+  packer_count   : 0..PACKER;
+  early_count    : 0..PACKER;  -- items at the packer's head that the merge point took before the last LBAD
+  ready_before   : boolean;    -- west_tx_ready in the cycle before
 
 -- HOST AND DEVICE
 
@@ -219,11 +236,11 @@ begin
 end;
 
 -- The receiver drops header packets from its LBAD until the LRTY. Resends of a retry that its next LBAD has not yet
--- reached are dropped the same way.
-procedure receiver_takes(i : index_t; good : boolean; again : boolean; hit : boolean);
+-- reached are dropped the same way, and so are those that were in the packer when that LBAD reached the adapter.
+procedure receiver_takes(i : index_t; good : boolean; again : boolean; hit : boolean; early : boolean);
 begin
   if receiver_wait then
-    assert !again | receiver_lbad "resend ahead of its LRTY at the receiver";
+    assert !again | receiver_lbad | early "resend ahead of its LRTY at the receiver";
   elsif !good | hit then
     if hit then
       faults_left := faults_left - 1;
@@ -240,6 +257,19 @@ begin
   endif;
 end;
 
+-- WEST PACKER
+
+procedure packer_push(w : west_item_t);
+begin
+  packer[packer_count] := w;
+  packer_count := packer_count + 1;
+end;
+
+function resend_in_packer() : boolean;
+begin
+  return exists k : 0..PACKER - 1 do k < packer_count & packer[k].kind = WEST_RESEND endexists;
+end;
+
 function stream_may_pass() : boolean;
 begin
   return retry = NO_RETRY & !pending;
@@ -249,7 +279,7 @@ end;
 function up_idle() : boolean;
 begin
   return flight_count = 0 & retry = NO_RETRY & !pending & other = OTHER_IDLE & read_stage = READ_IDLE & stage = IDLE
-         & !receiver_wait
+         & packer_count = 0 & !receiver_wait
          & ((receiver_acked = HPS & list_count = 0) | timer_loss);
 end;
 
@@ -303,6 +333,10 @@ begin
   receiver_acked := 0;
   faults_left := FAULTS;
   timer_loss := false;
+  undefine packer;
+  packer_count := 0;
+  early_count := 0;
+  ready_before := false;
 end;
 
 -- CLOCK CYCLE
@@ -491,17 +525,21 @@ endruleset;
 -- CLOCK CYCLE, UPSTREAM SLICE
 
 -- The inputs are a header packet from the filter (good, or bad with no copy), the receiver's LGOOD and LBAD, a grant
--- from the merge point, a hit on the local link of the item that passes it, a tick of time, and the other port's LBAD
--- or the end of its retry.
-ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit : boolean; tick : boolean;
-        event : event_t do
+-- from the merge point, west_tx_ready, a hit on the local link of the item that leaves west_tx, a tick of time, and
+-- the other port's LBAD or the end of its retry. An item can leave west_tx in the cycle the merge point takes it. A
+-- low west_tx_ready stands for the other port's words ahead in the packer as well as for the host's stall.
+ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; ready : boolean; hit : boolean;
+        tick : boolean; event : event_t do
   rule "cycle, upstream"
     UPSTREAM
     & (capture != NO_HP -> (sender_next < HPS & sender_next - receiver_acked < WINDOW & flight_count < FLIGHT))
     & (capture = BAD_HP -> faults_left > 0)
     & (ack -> receiver_acked < receiver_expect)
     & (lbad -> (receiver_lbad & receiver_acked + (ack ? 1 : 0) = receiver_expect))
-    & (hit -> (grant & faults_left > (capture = BAD_HP ? 1 : 0)))
+    & (STALL | ready)
+    & (grant -> packer_count < PACKER)
+    & (hit -> (ready & (grant | packer_count > 0) & faults_left > (capture = BAD_HP ? 1 : 0)))
+    & (event != NO_EVENT -> OTHER_RETRY)
     & (event = OTHER_LBAD -> other = OTHER_IDLE)
     & (event = OTHER_DONE -> other = OTHER_RUNNING)
   ==>
@@ -513,6 +551,9 @@ ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit
   var found       : boolean;
   var writing     : boolean;
   var item        : item_t;
+  var word        : west_item_t;
+  var early       : boolean;
+  var offered     : boolean;
   var stamp_uses  : 0..3;
   var header_uses : 0..3;
   begin
@@ -524,15 +565,17 @@ ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit
     if list_count > 0 then
       head := list_slot[0];
     endif;
+    offered := read_stage = READ_SECOND;
     writing := false;
     stamp_uses := 0;
     header_uses := 0;
 
     -- MERGE POINT
+    undefine word;
     if grant then
       if retry = RETRY_LRTY then
-        assert receiver_wait & !receiver_lbad "LRTY at the receiver without an LBAD waiting for it";
-        receiver_wait := false;
+        word.kind := WEST_LRTY;
+        packer_push(word);
         retry := RETRY_RESEND;
       elsif retry = RETRY_RESEND & read_stage = READ_SECOND then
         assert was_valid[read_slot] "resend of a released slot";
@@ -541,7 +584,11 @@ ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit
         assert passed_copy[read_data.index] "resend of a copy that had not passed the merge point";
         assert read_data.index >= last_resend "resends out of list order";
         last_resend := read_data.index + 1;
-        receiver_takes(read_data.index, true, true, hit);
+        word.kind := WEST_RESEND;
+        word.index := read_data.index;
+        word.slot := read_slot;
+        word.tag := read_data.tag;
+        packer_push(word);
         read_stage := READ_IDLE;
       elsif flight_count > 0 & stream_may_pass() then
         assert retry = NO_RETRY "stream item passed during a retry";
@@ -557,8 +604,38 @@ ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit
           passed := passed + 1;
           passed_copy[item.index] := true;
         endif;
-        receiver_takes(item.index, item.crc, false, hit);
+        word.kind := WEST_STREAM;
+        word.index := item.index;
+        word.crc := item.crc;
+        packer_push(word);
       endif;
+    endif;
+
+    -- WEST_TX TAKES THE PACKER'S OLDEST ITEM
+    if ready & packer_count > 0 then
+      word := packer[0];
+      early := early_count > 0;
+      for k := 0 to PACKER - 1 do
+        if k + 1 < packer_count then
+          packer[k] := packer[k + 1];
+        endif;
+      endfor;
+      packer_count := packer_count - 1;
+      undefine packer[packer_count];
+      if early_count > 0 then
+        early_count := early_count - 1;
+      endif;
+      switch word.kind
+      case WEST_LRTY:
+        assert receiver_wait & !receiver_lbad "LRTY at the receiver without an LBAD waiting for it";
+        receiver_wait := false;
+      case WEST_RESEND:
+        assert was_valid[word.slot] & header_ram[word.slot].index = word.index & header_ram[word.slot].tag = word.tag
+          "resend of a released copy on west_tx";
+        receiver_takes(word.index, true, true, hit, early);
+      case WEST_STREAM:
+        receiver_takes(word.index, word.crc, false, hit, early);
+      endswitch;
     endif;
 
     -- ACKNOWLEDGMENT
@@ -574,6 +651,7 @@ ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit
     -- LBAD, AFTER THE ITEM THE MERGE POINT TOOK, PORT 0 FIRST
     if lbad then
       receiver_lbad := false;
+      early_count := packer_count;
       if other = OTHER_RUNNING then
         pending := true;
       else
@@ -637,7 +715,9 @@ ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit
       read_stage := READ_SECOND;
     else
     endswitch;
-    if retry != NO_RETRY & read_stage = READ_IDLE & snapshot_next < snapshot_count then
+    -- No read in the cycle after a stall. With the report, no read while the last resend is still in the packer.
+    if retry != NO_RETRY & read_stage = READ_IDLE & snapshot_next < snapshot_count & ready_before
+       & (!SENT_REPORT | !resend_in_packer()) then
       if !snapshot[snapshot_next].live then
         snapshot_next := snapshot_next + 1;
       elsif !writing then
@@ -671,6 +751,9 @@ ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit
     case DECIDE:
       if freed[token_slot] then
         -- a release in this cycle wins
+      elsif token_late & SENT_REPORT & (offered | resend_in_packer()) then
+        -- deferred from the resend's offer until it has left west_tx, and found again by a later scan
+        stage := IDLE;
       elsif token_late then
         assert list_count > 0 & list_slot[0] = token_slot "expired slot is not the oldest";
         if header_ram[token_slot].index >= receiver_expect then
@@ -700,7 +783,8 @@ ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit
     endif;
 
     -- RETRY ENDS WITH ITS LAST RESEND
-    if retry = RETRY_RESEND & read_stage = READ_IDLE & snapshot_next = snapshot_count then
+    if retry = RETRY_RESEND & read_stage = READ_IDLE & snapshot_next = snapshot_count
+       & (!SENT_REPORT | !resend_in_packer()) then
       retry := NO_RETRY;
       undefine snapshot;
       snapshot_count := 0;
@@ -729,6 +813,10 @@ ruleset capture : capture_t; ack : boolean; lbad : boolean; grant : boolean; hit
       undefine read_hsn;
       undefine read_data;
     endif;
+
+    -- Only a retry's resend read looks at the last cycle's west_tx_ready, so it is kept only where a retry can run in
+    -- the next cycle.
+    ready_before := ready & (retry != NO_RETRY | pending | receiver_lbad);
 
     for s : slot_t do
       if !valid[s] then
