@@ -4,7 +4,7 @@
 MODEL_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 MODEL_BUILD   := build/model
-MODEL_NAMES   := messages messages_retry regenerator regenerator_upstream
+MODEL_NAMES   := messages messages_retry regenerator regenerator_upstream regenerator_stall
 MODEL_THREADS := 4
 MODEL_LIMIT   := 300
 MODEL_CFLAGS  := -O2 -mcx16
@@ -24,8 +24,17 @@ $(MODEL_BUILD)/regenerator_upstream.m: model/regenerator.m
 	sed 's/^\(  UPSTREAM *: *\)false;/\1true;/' $< > $@
 	grep -q '^  UPSTREAM *: *true;' $@
 
+# The stall run takes 3 header packets and leaves the other port's retry to the run above. With 4 header packets it
+# came too close to the limit.
+$(MODEL_BUILD)/regenerator_stall.m: model/regenerator.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^\(  UPSTREAM *: *\)false;/\1true;/' -e 's/^\(  STALL *: *\)false;/\1true;/' \
+	  -e 's/^\(  HPS *: *\)4;/\13;/' -e 's/^\(  OTHER_RETRY *: *\)true;/\1false;/' $< > $@
+	test $$(grep -c '^  UPSTREAM *: *true;\|^  STALL *: *true;\|^  HPS *: *3;\|^  OTHER_RETRY *: *false;' $@) -eq 4
+
 # The verifier has no run-time options, so the thread count is fixed when rumur generates it.
-$(MODEL_BUILD)/messages_retry $(MODEL_BUILD)/regenerator_upstream: $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.m
+$(MODEL_BUILD)/messages_retry $(MODEL_BUILD)/regenerator_upstream $(MODEL_BUILD)/regenerator_stall: \
+  $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.m
 $(MODEL_BUILD)/messages $(MODEL_BUILD)/regenerator: $(MODEL_BUILD)/%: model/%.m
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%):
 	@command -v rumur > /dev/null || { echo "model: rumur not found, install the Debian package rumur"; exit 1; }
@@ -48,6 +57,7 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
 	@$(call model_run,messages_retry)
 	@$(call model_run,regenerator)
 	@$(call model_run,regenerator_upstream)
+	@$(call model_run,regenerator_stall)
 
 # NEGATIVE RUN, HANDLING TABLE OFF
 
@@ -64,12 +74,33 @@ $(MODEL_BUILD)/messages_no_table: $(MODEL_BUILD)/messages_no_table.m
 	  --output $@.c $<
 	cc $(MODEL_CFLAGS) -o $@ $@.c -lpthread
 
-model-negative: $(MODEL_BUILD)/messages_no_table
+# NEGATIVE RUN, RESEND COUNTED AS SENT AT THE MERGE
+
+$(MODEL_BUILD)/regenerator_stall_at_merge.m: $(MODEL_BUILD)/regenerator_stall.m
+	sed 's/^\(  SENT_REPORT *: *\)true;/\1false;/' $< > $@
+	grep -q '^  SENT_REPORT *: *false;' $@
+
+# The released copy is the first error, so the verifier stops there with exit status 1, and the log keeps its trace.
+$(MODEL_BUILD)/regenerator_stall_at_merge: $(MODEL_BUILD)/regenerator_stall_at_merge.m
+	@command -v rumur > /dev/null || { echo "model: rumur not found, install the Debian package rumur"; exit 1; }
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@.c $<
+	cc $(MODEL_CFLAGS) -o $@ $@.c -lpthread
+
+model-negative: $(MODEL_BUILD)/messages_no_table $(MODEL_BUILD)/regenerator_stall_at_merge
 	@timeout $(MODEL_LIMIT) $(MODEL_BUILD)/messages_no_table > $(MODEL_BUILD)/messages_no_table.log 2>&1; \
 	status=$$?; \
 	echo "model messages, handling table off:"; \
 	grep 'Assertion failed\|violated\|failed$$' $(MODEL_BUILD)/messages_no_table.log | sed 's/.*[0-9]: //' | sort | uniq -c; \
 	test $$status -ne 124 \
 	  && grep -q 'second LAU or LXU at the host' $(MODEL_BUILD)/messages_no_table.log
+	@status=0; \
+	timeout $(MODEL_LIMIT) $(MODEL_BUILD)/regenerator_stall_at_merge > $(MODEL_BUILD)/regenerator_stall_at_merge.log 2>&1 \
+	  || status=$$?; \
+	echo "model regenerator_stall, resend counted as sent at the merge:"; \
+	grep 'Assertion failed\|violated\|failed$$' $(MODEL_BUILD)/regenerator_stall_at_merge.log | sed 's/.*[0-9]: //' \
+	  || true; \
+	sed -n '/^Status:/,$$p' $(MODEL_BUILD)/regenerator_stall_at_merge.log | grep -v '^$$' || true; \
+	test $$status -ne 124 \
+	  && grep -q 'resend of a released copy on west_tx' $(MODEL_BUILD)/regenerator_stall_at_merge.log
 
 .DEFAULT_GOAL := $(MODEL_DEFAULT_GOAL)
