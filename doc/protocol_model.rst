@@ -98,6 +98,63 @@ expects. It sends LRTY and its resends, which the local adapter drops, and then 
 the local resends. Those LGOODs can reach it before it has sent again the packets they acknowledge. A USB3 sender
 removes an acknowledged packet from its buffer whenever the LGOOD comes, so it then sends fewer.
 
+Resends behind a stalled ``west_tx``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west packer sits between the merge point and ``west_tx``. It goes on taking what the merge point passes while
+``west_tx`` is stalled, holds it for as long as the stall lasts, and cannot drop it. The RTL of the current release
+counts a resend as sent once the merge point has taken it, so a copy that the overdue release takes while its resend
+waits in the packer still reaches the partner after its release (design review row B2, counterexample 20). The
+resend read already waits after a cycle with ``west_tx_ready`` low, which covers a stall that begins before the read
+but not one that begins after it. The packer's own latency of about 4 cycles leaves the same window without any
+stall, only shorter.
+
+We settled the following rule for an ECO. The regenerator model checks it with ``SENT_REPORT`` set, and the RTL's
+rule with it cleared.
+
+- The segment of a resend is marked at the merge point, and the packer carries the mark with its bytes to the
+  ``west_tx`` word that holds the resend's last byte. In the cycle after that word is taken the packer pulses
+  ``resend_left``, with the port, as it does ``west_tx_sent``.
+- The retry keeps a resend in flight from its read until that pulse. The next read, the end of the retry and a
+  restart owed by a second LBAD all wait for it, so at most one resend of the port is on its way at a time and one
+  flag in the retry is enough.
+- From the cycle a resend is offered to the merge point until the pulse, the overdue release does not take the
+  retrying port's oldest copy. The scan finds the copy overdue again on a later pass and releases it then, counted in
+  ``STORE_ERRORS`` as before. A release while the read is in its first three stages still drops the resend.
+- A resend that the merge point has taken is therefore always sent, with its copy still held. No resend is dropped in
+  the packer. The partner acknowledges a resend only once it has it, so no LGOOD_n from west can release the copy in
+  the meantime either.
+
+The partner then sees the LRTY and the resend after the stall and acknowledges the resend. After a stall past
+``REPLAY_TIMEOUT`` the scan usually releases the copy before that LGOOD_n arrives, so the LGOOD_n releases nothing,
+and both events are counted as for any overdue release.
+
+The rule meets the other events of a retry as follows.
+
+- A core reset during the stall clears the packer with the rest of the core domain, so the LRTY and the resend in it
+  are lost with every other word there. The retry, its flag and the copies are cleared in the same cycle, so nothing
+  waits for a pulse afterwards, and an LBAD in the first cycle after the reset gives LRTY alone.
+- A second LBAD during the resends owes a restart, which begins after the pulse. The partner waits for LRTY then and
+  drops the resend that was in the packer. The LRTY and the resends from the head follow. The copy whose resend was
+  in the packer is still held when the restart begins, but the overdue release may take it before its new read, and
+  it is then skipped. That is the known limit of the overdue release.
+- The other port's stream goes on through the packer. Its words can delay the pulse but cannot bring it early, since
+  the pulse follows the resend's own mark. An empty packer would be a smaller condition than the mark, but it does
+  not occur while the other port streams, and the retry could then wait without bound. A pending retry of the other
+  port starts after the pulse of the running retry's last resend.
+
+The rule costs the packer's latency on each resend. Resends leave about 9 cycles apart instead of 5, and a retry of
+4 copies passes in about 36 cycles after its LRTY.
+
+The other way to close the case is to check the copy again as its resend leaves ``west_tx`` and to drop the resend
+there. That needs the slot of each resend and a compare against releases in every stage of the packer, and a way to
+take its bytes out of words that also hold the LRTY or the next item. A word already offered on ``west_tx`` must stay
+as it is until taken, so its release would still have to wait. The partner would also find a gap after the LRTY. The
+next resend or stream packet would carry an HSN that it does not expect, so it would answer LBAD, and the packet
+would be lost to the adapter until Recovery. The rule above needs a mark bit at each stage from the merge point to
+``west_tx``, the position of the resend's last byte in the hold register, the pulse register, one flag in the retry
+and a hold term on each port's overdue release. It is the smaller of the two, and the partner gets the packet.
+
 Header store
 ~~~~~~~~~~~~
 
@@ -174,6 +231,8 @@ error on either USB3 link), the message model shows that:
 
 With up to two faults (a header packet from the far end with a bad CRC-16, or a hit on the partner's link), the
 regenerator model shows the same order at the partner for the local retry, cycle by cycle, including a second LBAD.
+With ``west_tx`` stalled at any point and for any number of cycles, it shows under the rule for the ECO that a resend
+leaves ``west_tx`` only while its copy is held.
 
 The filter tells a duplicate from a new packet only while the sender's window is smaller than the HSN range. USB3 has
 4 credits against 8 numbers. With the model's window of 2 and HSN modulo 2, a replay of HSN 0 that follows HSN 1 is
@@ -230,12 +289,24 @@ an LRTY ahead of or behind the cycle's capture, a grant from the merge point and
 
 The upstream slice (``regenerator_upstream``) has the capture with the copied flag, 2 header packets in flight
 between the capture and the merge point, the passed count, the scan that releases an overdue copy, the snapshot and
-the resend read with its two register stages, and a receiver that follows the USB3 rules and may be hit twice on
-its link. The inputs of each cycle are a header packet from the filter (good, or bad with no copy), the receiver's
-LGOOD and LBAD in link order, a grant from the merge point, a hit on the item it passes, a tick of time, and the other
-port's LBAD or the end of its retry. The other port's retry is only a state, which makes this port's LBAD wait.
+the resend read with its two register stages, the west packer, and a receiver that follows the USB3 rules and may
+be hit twice on its link. The inputs of each cycle are a header packet from the filter (good, or bad with no copy),
+the receiver's LGOOD and LBAD in link order, a grant from the merge point, ``west_tx_ready``, a hit on the item that
+leaves ``west_tx``, a tick of time, and the other port's LBAD or the end of its retry. The other port's retry is only
+a state, which makes this port's LBAD wait.
 
-- The receiver sees no gap or duplicate, no LRTY without an LBAD waiting for it, and no resend ahead of its LRTY.
+In ``regenerator_upstream`` the packer passes each item on in the cycle the merge point takes it. ``STALL`` lets
+``west_tx_ready`` fall in any cycle and stay low for any number of cycles, and the packer then holds one item
+(``PACKER``). A low ``west_tx_ready`` stands for the other port's words ahead in the packer as well as for the
+partner's stall, and one cycle of it for the packer's own latency. The stall run (``regenerator_stall``) has 3 header
+packets and leaves out the other port's retry (``OTHER_RETRY``). In both runs the resend read waits after a cycle with
+``west_tx_ready`` low, as in the RTL, and ``SENT_REPORT`` is set. Cleared, it gives the RTL's rule, under which a
+resend counts as sent when the merge point takes it.
+
+- The receiver sees no gap or duplicate, no LRTY without an LBAD waiting for it, and no resend ahead of its LRTY. A
+  resend that the merge point took before an LBAD reached the adapter may reach the receiver after it, while the
+  receiver waits for LRTY, and is dropped there.
+- A resend leaves ``west_tx`` only while its copy is held, and is the copy as captured.
 - When the merge point takes a resend, the slot is still valid, the data is the copy of its slot as captured and the
   HSN is the snapshot's, the copy's packet had passed the merge point, and the resends of one retry come in list
   order.
@@ -252,12 +323,18 @@ receiver's order and asks only for idle pipelines and no LBAD waiting.
 Results
 ~~~~~~~
 
-``make model`` builds four verifiers from the two models with rumur 2025.02.02 and ``cc -O2 -mcx16`` (GCC 12.4),
-each with 4 threads, and fails a run that reports an error or passes 300 s. At commit 085f867 it took 7 minutes 34 s
+``make model`` builds five verifiers from the two models with rumur 2025.02.02 and ``cc -O2 -mcx16`` (GCC 12.4),
+each with 4 threads, and fails a run that reports an error or passes 300 s. At commit eecbbca it took 10 minutes 9 s
 with the builds, on a machine shared with other jobs (load average about 20 on 15 cores). In a quieter run of the
-same downstream model the regenerator took 107 s. ``make model-negative`` runs the message model with the table
-off, collecting failures up to 1,000,000, and passes only when the duplicate answer is among them. The share of each
-failure in that count changes from run to run.
+same downstream model the regenerator took 107 s.
+
+``make model-negative`` makes two runs. The first runs the message model with the table off, collecting failures up
+to 1,000,000, and passes only when the duplicate answer is among them. The share of each failure in that count can
+change from run to run. The second runs the stall model with ``SENT_REPORT`` cleared and passes only when the verifier
+stops at a resend of a released copy on ``west_tx``. Its log keeps the trace, whose first steps can differ between
+runs because the threads race. At eecbbca the two took 41 s with the builds. The table gives the runs at eecbbca.
+``regenerator_upstream`` has 1,248 states fewer than at 085f867, where the overdue release could still drop a resend
+on offer.
 
 .. list-table::
    :header-rows: 1
@@ -270,29 +347,39 @@ failure in that count changes from run to run.
    * - messages
      - 1,183,630
      - 5,170,798
-     - 55 s
+     - 30 s
      - no error
    * - messages_retry
      - 1,661,010
      - 7,671,090
-     - 60 s
+     - 45 s
      - no error
    * - regenerator
      - 1,520,680
      - 17,879,400
-     - 170 s
+     - 179 s
      - no error
    * - regenerator_upstream
-     - 536,152
-     - 7,889,944
-     - 121 s
+     - 534,904
+     - 7,872,304
+     - 175 s
+     - no error
+   * - regenerator_stall
+     - 515,096
+     - 5,956,040
+     - 132 s
      - no error
    * - messages, table off
      - 1,367,190, all explored
      - 5,653,028
-     - 35 s with the build
+     - 13 s
      - 596,073 errors: 249,784 second LAU or LXU at the host, 293,306 keepalives crossing to the host, 22,024
        messages other than LPMA during the device's U1 entry, 30,360 LPMA the device did not expect
+   * - regenerator_stall, ``SENT_REPORT`` cleared
+     - 111,993 at the error
+     - 802,894
+     - 4 s
+     - resend of a released copy on ``west_tx`` (counterexample 20)
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -383,6 +470,31 @@ as a bench test for this adapter, so the far end is a bench model.
    the retry so that the released slot is taken again. No resend carries port 1's header, and port 1's packets go on.
 #. Resend read during a capture (capture's priority). Bench test: back-to-back header packets of port 1 arrive while
    port 0 resends 4 copies, with the SRAM wrapper's check of one access a cycle on.
+#. Released copy sent after a stall (resend counted as sent at the merge point, the RTL's rule, design review row
+   B2). In the trace below the timeout is 2 ticks and each step is one cycle. We took it from a copy of the stall
+   model at eecbbca whose overdue release also waits in the cycles a resend is offered and taken, so that the
+   release falls inside the stall. The verifier's own shortest trace releases the copy in the cycle the merge point
+   takes its resend (step 6) and lets the resend leave in the next cycle.
+
+   1. HSN 0 is captured, and its copy is stamped at time 0.
+   2. HSN 0 passes the merge point and leaves ``west_tx``, and is hit on the link. The receiver answers LBAD. Time 1.
+   3. The LBAD arrives and the retry starts. The resend read of HSN 0 issues, since ``west_tx_ready`` was high in
+      step 2, and ``west_tx`` stalls. Time 2, so the copy is due.
+   4. The stall goes on.
+   5. ``west_tx`` moves for one cycle. The merge point takes the LRTY, which leaves ``west_tx``, and the resend is
+      offered.
+   6. The merge point takes the resend into the packer, and ``west_tx`` stalls again.
+   7. The stall goes on, and the scan releases HSN 0's copy as overdue.
+   8. ``west_tx`` moves, and the resend of HSN 0 leaves it with its copy released.
+
+   Bench test: port 0, with ``REPLAY_TIMEOUT`` set so that HSN 0's copy falls due about 100 cycles after the LRTY
+   leaves. The host model answers LBAD to HSN 0. Once the LRTY has been taken on ``west_tx``, the host model drops
+   ``west_tx_ready`` k cycles later, for k from 0 to 12, and holds it low for 2,000 cycles while the bench reads
+   ``STORE_ERRORS`` over the ring. No resend of HSN 0 may appear on ``west_tx`` after ``STORE_ERRORS`` has counted
+   its copy's release. Under the rule for the ECO, HSN 0 is resent after the stall and counted only once it has
+   left, or is not resent when the stall begins before its read, or leaves ahead of the stall and is released by
+   its LGOOD. The RTL of the current release fails the test for the values of k at which the stall begins after the
+   read and before the resend has left, so the test stays a listed miss until the ECO.
 
 Every check was seen to fail once, on a copy of its model with one rule broken. Where an earlier check would have
 stopped the run first, that check was taken out of the copy as well. The rows above the local retry's were seen on
@@ -468,7 +580,8 @@ the local retry, whose LGOODs reach the sender ahead of its own resends.
    * - LRTY at the receiver without an LBAD waiting for it
      - the LRTY not retired once sent
    * - resend ahead of its LRTY at the receiver
-     - a resend offered ahead of the LRTY, a second LBAD ignored during a retry (17)
+     - a resend offered ahead of the LRTY, a second LBAD ignored during a retry (17), the latter also in the stall
+       model
    * - resend of a released slot
      - no cancel of the resend read and no skip of a released entry, with the token check taken out (15, 18)
    * - resend of an overwritten slot
@@ -493,6 +606,8 @@ the local retry, whose LGOODs reach the sender ahead of its own resends.
      - LGOOD releases nothing
    * - acknowledged with the pipelines idle (liveness, upstream)
      - no LRTY for an LBAD with nothing to resend
+   * - resend of a released copy on ``west_tx``
+     - a resend counted as sent at the merge point (20), the report kept but no hold on the overdue release
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,8 +635,23 @@ What the models leave out
 - Data packet payloads. A resent DPH goes without its DPP, as in the link layer's own retry.
 - The second port end to end. Its link is independent of port 0 and meets it in the store and at the merge point. A
   first version of the message model with two full ports had passed 70 million states after 15 minutes without
-  finishing. In the regenerator model the grant input stands for the other port's items at the merge point, and the
-  other port's retry is a state without copies of its own.
+  finishing. In the regenerator model the grant input stands for the other port's items at the merge point, a low
+  ``west_tx_ready`` for its words in the packer, and the other port's retry is a state without copies of its own.
+- The packer's depth, latency and packing. In the stall run the packer holds one item, a whole header packet or LRTY,
+  and passes it on in the cycle it is taken while ``west_tx`` moves, so its latency is a stall of the model. With one
+  item, two resends never meet in the packer, and the model takes the hold on the overdue release from the packer's
+  contents. It therefore does not check that the next read and the end of the retry wait for the pulse. Copies of the
+  stall model at eecbbca without either wait passed. The RTL needs both, so that one flag in the retry marks the
+  resend on its way. A stall run with a packer of 2 items passed at eecbbca (794,500 states, 213 s at a load average
+  of about 20), too close to the limit for ``make model``.
+- The hold on the overdue release from the resend's offer. The model's scan sees the merge point's take in the same
+  cycle, and a copy at eecbbca that held the release only while a resend was in the packer passed as well. The RTL's
+  scan sees registered state only, so the rule starts the hold at the offer. The pulse, a cycle after the word is
+  taken, only makes the hold longer and is not modelled.
+- The stall run's size. It has 3 header packets and no retry of the other port, which ``regenerator_upstream``
+  checks without a stall. With 4 header packets it passed at eecbbca (838,648 states, 216 s at the same load).
+- The resend read's wait after a cycle with ``west_tx_ready`` low stays in both upstream runs, as in the RTL. With the
+  report it is not needed. A copy of the stall model at eecbbca without it passed (403,768 states).
 - Low-power entry crossing a retry. The message model's host sends LGO_U1 only with nothing outstanding, and the run
   with five header packets has no low-power entry.
 - The host's LDN, which the adapter consumes by the same rule as the device's LUP.
