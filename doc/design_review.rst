@@ -189,8 +189,12 @@ or run exists but has not passed yet, or has not been run; the README's table of
      - Commit ``4d94b8a`` issues a resend read only when ``west_tx_ready`` was high in the cycle before. A stall that
        begins after a read has issued and outlasts the copy's timeout can still send a released copy. Closing that
        needs the packer to report when a segment has left, which changes the stream path, so it stays open, and the
-       interface note asks for a ``REPLAY_TIMEOUT`` well above the host's acknowledgment time with a retry.
-     - ``+test=retry``, its overdue groups, which fail on the RTL before ``4d94b8a``
+       interface note asks for a ``REPLAY_TIMEOUT`` well above the host's acknowledgment time with a retry. The
+       protocol model note gives the rule for an ECO, in which the retry counts a resend as sent when it has left
+       ``west_tx``.
+     - ``+test=retry``, its overdue groups, which fail on the RTL before ``4d94b8a``. ``make model-negative`` shows
+       the remaining case on the RTL's rule (counterexample 20), and ``make model`` passes the rule for the ECO. The
+       bench test of counterexample 20 is not written yet.
    * - C1
      - A header packet from east with a good CRC-16 and a bad CRC-5 in its link control word was forwarded without a
        copy but moved the receive filter's expected HSN on. The host answers it with LBAD, the local retry has no copy

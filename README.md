@@ -114,7 +114,7 @@ The design is not signed off. `signoff/pending` lists every open item with its f
   clip at 15 waiting events, which the interface note does not define, so no test is written for it.
 - A stall of `west_tx` that begins after a resend read and outlasts the copy's `REPLAY_TIMEOUT` can still send a
   released copy (review table, row B2); the interface note asks for a timeout well above the host's acknowledgment
-  time.
+  time. The protocol model note gives the rule for an ECO, which `make model` checks.
 - The frozen outline leaves 0.01 points of utilization at placement (53.99% against 53 +- 1%).
 - The protocol models leave out Recovery, the upstream direction end to end, credits, crossing low-power requests,
   LGO_U2 and LGO_U3, and a retry that meets a low-power hold (the plan's protocol model section).
