@@ -40,7 +40,7 @@ proc launching_register {net {depth 0}} {
   if {[$master isSequential] && [[$driver getMTerm] getName] in {Q QN}} {
     return $inst
   }
-  if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+  if {![regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
     return ""
   }
   set input [$inst findITerm A]
@@ -64,7 +64,7 @@ proc capturing_registers {net {depth 0}} {
     set master [$inst getMaster]
     if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend found {*}[capturing_registers [$output getNet] [expr {$depth + 1}]]

@@ -7,7 +7,7 @@ from netlist import read_netlist
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"(S?DFF|SDF)\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"(CK)?INV\w*_ASAP7_75t_(R|L|SL)$")
 
 
 def main():
