@@ -39,6 +39,26 @@ export HANDOFF_DIR VIEW_WORK_DIR
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 EQUIVALENCE_RESULT := $(EQUIVALENCE_DIR)/verdict.txt
 
+# ECO FILES
+# A functional change to the frozen release comes as patches in eco/, applied in name order to copies of rtl/ and tb/.
+# The release's routed database is changed by script and never placed again, so its own stages stay as they are.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_LIST := $(ECO_DIR)/rtl.txt
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_POINTS_DIR := $(ECO_DIR)/points
+ECO_POINTS := $(ECO_DIR)/points.txt
+ECO_CONES := $(ECO_DIR)/cones.tcl
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_FINAL_DEF := $(ECO_PNR_DIR)/final.def
+ECO_FINAL_NETLIST := $(ECO_PNR_DIR)/final.v
+ECO_FINAL_SPEF := $(ECO_PNR_DIR)/final.spef
+ECO_FINAL_GDS := $(ECO_PNR_DIR)/final.gds
+ECO_EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
+ECO_EQUIVALENCE_RESULT := $(ECO_EQUIVALENCE_DIR)/verdict.txt
+
 # STAGE INPUTS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage keeps the sums of its inputs in
 # a file that is rewritten only when a sum differs, and the stage's outputs depend on that file alone.
@@ -55,6 +75,15 @@ FINISH_INPUTS = $(ECO_DB) $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/finish
 GDS_INPUTS = $(FINAL_DEF) views/thermal_sensor.lef flow/gds.py
 EQUIVALENCE_INPUTS = $(RTL) $(SYNTH_NETLIST) $(PLACED_NETLIST) tools/equivalence.yaml tools/remove_port.tcl
 
+ECO_SOURCE_INPUTS = $(RTL) $(sort $(wildcard tb/*.sv tb/*.mk tb/models/*)) $(ECO_PATCHES) design.json flow/eco_design.py
+ECO_SYNTH_INPUTS = $(ECO_RTL_LIST) $$(cat $(ECO_RTL_LIST)) $(FUNC_SDC) $(SENSOR_VIEWS) tools/synth.tcl
+ECO_POINTS_INPUTS = $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) tools/eco_points.yaml tools/eco_points.py tools/remove_port.tcl
+ECO_CONES_INPUTS = $(ECO_POINTS) $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) flow/eco_cones.py
+ECO_LAYOUT_INPUTS = $(ECO_CONES) $(PNR_DIR)/final.odb $(FUNC_SDC) $(SENSOR_VIEWS) flow/setup.tcl flow/functional_eco.tcl
+ECO_GDS_INPUTS = $(ECO_FINAL_DEF) views/thermal_sensor.lef flow/gds.py
+ECO_EQUIVALENCE_INPUTS = $(ECO_RTL_LIST) $$(cat $(ECO_RTL_LIST)) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_NETLIST) \
+  tools/eco_equivalence.yaml tools/eco_layout_equivalence.yaml tools/remove_port.tcl
+
 SYNTH_HASH := $(SYNTH_DIR)/inputs.sha256
 FLOORPLAN_HASH := $(PNR_DIR)/1_floorplan.inputs.sha256
 PDN_HASH := $(PNR_DIR)/2_pdn.inputs.sha256
@@ -67,6 +96,13 @@ ECO_HASH := $(PNR_DIR)/8_eco.inputs.sha256
 FINISH_HASH := $(PNR_DIR)/final.inputs.sha256
 GDS_HASH := $(PNR_DIR)/final_gds.inputs.sha256
 EQUIVALENCE_HASH := $(EQUIVALENCE_DIR)/inputs.sha256
+ECO_SOURCE_HASH := $(ECO_DIR)/sources.inputs.sha256
+ECO_SYNTH_HASH := $(ECO_SYNTH_DIR)/inputs.sha256
+ECO_POINTS_HASH := $(ECO_POINTS_DIR)/inputs.sha256
+ECO_CONES_HASH := $(ECO_DIR)/cones.inputs.sha256
+ECO_LAYOUT_HASH := $(ECO_PNR_DIR)/final.inputs.sha256
+ECO_GDS_HASH := $(ECO_PNR_DIR)/final_gds.inputs.sha256
+ECO_EQUIVALENCE_HASH := $(ECO_EQUIVALENCE_DIR)/inputs.sha256
 
 define hash_inputs
 @mkdir -p $(@D)
@@ -112,6 +148,27 @@ $(GDS_HASH): FORCE | $(FINAL_DEF)
 
 $(EQUIVALENCE_HASH): FORCE | $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(call hash_inputs,$(EQUIVALENCE_INPUTS))
+
+$(ECO_SOURCE_HASH): FORCE
+	$(call hash_inputs,$(ECO_SOURCE_INPUTS))
+
+$(ECO_SYNTH_HASH): FORCE | $(ECO_RTL_LIST)
+	$(call hash_inputs,$(ECO_SYNTH_INPUTS))
+
+$(ECO_POINTS_HASH): FORCE | $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST)
+	$(call hash_inputs,$(ECO_POINTS_INPUTS))
+
+$(ECO_CONES_HASH): FORCE | $(ECO_POINTS) $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST)
+	$(call hash_inputs,$(ECO_CONES_INPUTS))
+
+$(ECO_LAYOUT_HASH): FORCE | $(ECO_CONES) $(FINAL_DEF)
+	$(call hash_inputs,$(ECO_LAYOUT_INPUTS))
+
+$(ECO_GDS_HASH): FORCE | $(ECO_FINAL_DEF)
+	$(call hash_inputs,$(ECO_GDS_INPUTS))
+
+$(ECO_EQUIVALENCE_HASH): FORCE | $(ECO_RTL_LIST) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_NETLIST)
+	$(call hash_inputs,$(ECO_EQUIVALENCE_INPUTS))
 
 # STAGES
 include tools/tools.mk
@@ -259,8 +316,43 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 
+# FUNCTIONAL ECO
+# The patched sources, the release's endpoints whose function the patches change, their cones cut from the patched
+# netlist, the changed layout and its GDS. The ECO has its own sign-off configuration on the same limits.
+ECO_SIGNOFF_CONFIG := signoff/usb3_adapter_eco.toml
+
+$(ECO_RTL_LIST) $(ECO_DESIGN) &: $(ECO_SOURCE_HASH)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_RTL_LIST) $(ECO_DESIGN)
+	cp -r rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --forward --batch --reject-file=- --no-backup-if-mismatch -d $(ECO_DIR) < $$patch; \
+	done
+	$(PYTHON_EXE) flow/eco_design.py design.json $(ECO_DIR) $(ECO_DESIGN) $(ECO_RTL_LIST)
+
+$(ECO_CONES): $(ECO_CONES_HASH)
+	rm -f $@
+	$(PYTHON_EXE) flow/eco_cones.py --points $(ECO_POINTS) --patched $(ECO_SYNTH_NETLIST) --release $(FINAL_NETLIST) \
+	  --liberty $(KIT_LIBS) $(MACRO_LIBS) --output $@ 2>&1 | tee $(ECO_DIR)/cones.log
+
+$(ECO_FINAL_GDS): $(ECO_GDS_HASH)
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL_DEF) $@ $(MACRO_LEFS) $(abspath views/thermal_sensor.lef) 2>&1 \
+	  | tee $(ECO_PNR_DIR)/gds.log
+	test -s $@
+
+.PHONY: eco-sources eco-synth eco-points eco-layout eco-equivalence signoff-eco
+eco-sources: $(ECO_RTL_LIST) $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST)
+eco-points: $(ECO_POINTS)
+eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_FINAL_GDS)
+eco-equivalence: $(ECO_EQUIVALENCE_RESULT)
+
+signoff-eco: $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
 # CONTINUOUS INTEGRATION
 ci: signoff-bench place equivalence signoff-early floorplan-check floorplan-check-fault checks check-faults
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR) $(ECO_DIR)
