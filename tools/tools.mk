@@ -93,3 +93,53 @@ $(HANDOFF_DIR)/$(TOP)_fast.lib: $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) flow/view
 $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_DEF) $(FINAL_SPEF) flow/views.tcl
 	mkdir -p $(HANDOFF_DIR) $(VIEW_WORK_DIR)
 	VIEW_MODE=$* $(LAYPNR_RUN) -log $(VIEW_WORK_DIR)/views_$*.log flow/views.tcl
+
+# FUNCTIONAL ECO
+# The patched RTL goes through the same synthesis script as the release.
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_HASH)
+	rm -rf $@ $(ECO_SYNTH_DIR)/stages
+	DESIGN_TOP=$(TOP) RTL_FILES="$$(cat $(ECO_RTL_LIST))" SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  THREADS=$(THREADS) $(GATESYN) --no-guess tools/synth.tcl 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+# The points whose function differs between the release's final netlist and the patched one. The search pairs
+# registers by name, which the RTL reference lacks, so the patched netlist stands for the patched RTL here, and the
+# proof of the changed layout closes the loop. It ends with exit 2 when points differ, so the report decides.
+$(ECO_POINTS): $(ECO_POINTS_HASH)
+	rm -rf $@ $(ECO_POINTS_DIR)/in $(ECO_POINTS_DIR)/report.json
+	mkdir -p $(ECO_POINTS_DIR)/in
+	tclsh tools/remove_port.tcl scan_out $(ECO_SYNTH_NETLIST) $(ECO_POINTS_DIR)/in/patched.v
+	tclsh tools/remove_port.tcl scan_out $(FINAL_NETLIST) $(ECO_POINTS_DIR)/in/release.v
+	$(PYTHON_EXE) tools/eco_points.py pair $(ECO_POINTS_DIR)/in/patched.v $(ECO_POINTS_DIR)/in/release.v
+	cp tools/eco_points.yaml $(ECO_POINTS_DIR)/job.yaml
+	echo "liberty_files: [$$(printf "'%s', " $(KIT_LIBS) $(MACRO_LIBS) | sed 's/, $$//')]" >> $(ECO_POINTS_DIR)/job.yaml
+	cd $$(realpath $(ECO_POINTS_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || true
+	tail -4 $(ECO_POINTS_DIR)/run.log | cut -c1-400
+	$(PYTHON_EXE) tools/eco_points.py points $(ECO_POINTS_DIR)/report.json $@
+
+# The changed layout's netlist against the patched RTL, in two proofs that chain: the patched netlist against the
+# patched RTL, guided by its synthesis stages as the release's proof is, then the changed layout against the patched
+# netlist. A direct proof of the layout against the RTL found no relation between the registers within 600 s, with
+# the patched synthesis's stages, the release's or both.
+$(ECO_EQUIVALENCE_RESULT): $(ECO_EQUIVALENCE_HASH)
+	rm -rf $@ $(ECO_EQUIVALENCE_DIR)/in
+	mkdir -p $(ECO_EQUIVALENCE_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(KIT_LIBS) $(MACRO_LIBS)) --ignore-assertions --all-boxes --remove-port scan_out \
+	  --findings $(ECO_EQUIVALENCE_DIR)/in/findings.txt -o $(ECO_EQUIVALENCE_DIR)/in/reference.v $$(cat $(ECO_RTL_LIST))
+	tclsh tools/remove_port.tcl scan_out $(ECO_SYNTH_NETLIST) $(ECO_EQUIVALENCE_DIR)/in/patched.v
+	tclsh tools/remove_port.tcl scan_out $(ECO_FINAL_NETLIST) $(ECO_EQUIVALENCE_DIR)/in/eco.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR)/in/stages
+	for job in eco_equivalence eco_layout_equivalence; do \
+	  cp tools/$$job.yaml $(ECO_EQUIVALENCE_DIR)/$$job.yaml; \
+	  echo "liberty_files: [$$(printf "'%s', " $(KIT_LIBS) $(MACRO_LIBS) | sed 's/, $$//')]" >> $(ECO_EQUIVALENCE_DIR)/$$job.yaml; \
+	done
+	cd $$(realpath $(ECO_EQUIVALENCE_DIR)) && $(EQCHECK) --config eco_equivalence.yaml 2>&1 | tee rtl_run.log
+	cd $$(realpath $(ECO_EQUIVALENCE_DIR)) && $(EQCHECK) --config eco_layout_equivalence.yaml 2>&1 | tee layout_run.log
+	grep -m1 'Verdict: EQUIVALENT' $(ECO_EQUIVALENCE_DIR)/rtl_run.log > $@.new
+	grep -m1 'Verdict: EQUIVALENT' $(ECO_EQUIVALENCE_DIR)/layout_run.log >> $@.new
+	mv $@.new $@
+
+# The changed layout, from the release's final database.
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_PNR_DIR)/frozen.toml &: $(ECO_LAYOUT_HASH)
+	rm -f $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_PNR_DIR)/frozen.toml
+	RELEASE_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_CONES=$(ECO_CONES) ECO_THREADS=$(THREADS) \
+	  $(LAYPNR_RUN) -log $(ECO_PNR_DIR)/eco.log flow/functional_eco.tcl
