@@ -138,6 +138,20 @@ $(ECO_EQUIVALENCE_RESULT): $(ECO_EQUIVALENCE_HASH)
 	grep -m1 'Verdict: EQUIVALENT' $(ECO_EQUIVALENCE_DIR)/layout_run.log >> $@.new
 	mv $@.new $@
 
+# The proof's fault case ties low, in a copy of the changed layout's netlist, the data of a register that a new cell
+# feeds, and passes only when the layout proof then fails. With the stand-in patch that fault ended as exit 2, no
+# relation found and no trace, so any exit but 0 counts, as it does for the proof itself.
+.PHONY: eco-equivalence-fault
+eco-equivalence-fault: $(ECO_EQUIVALENCE_RESULT)
+	rm -rf $(ECO_EQUIVALENCE_DIR)/fault
+	mkdir -p $(ECO_EQUIVALENCE_DIR)/fault/in
+	$(PYTHON_EXE) tests/cases/eco_tied_endpoint.py $(ECO_EQUIVALENCE_DIR)/in/eco.v --output $(ECO_EQUIVALENCE_DIR)/fault/in/eco.v
+	cp $(ECO_EQUIVALENCE_DIR)/in/patched.v $(ECO_EQUIVALENCE_DIR)/fault/in/patched.v
+	cp $(ECO_EQUIVALENCE_DIR)/eco_layout_equivalence.yaml $(ECO_EQUIVALENCE_DIR)/fault/
+	status=0; cd $$(realpath $(ECO_EQUIVALENCE_DIR)/fault) && $(EQCHECK) --config eco_layout_equivalence.yaml \
+	  > run.log 2>&1 || status=$$?; grep -m1 'Verdict' run.log | cut -c1-300; \
+	test $$status -ne 0 && ! grep -q 'Verdict: EQUIVALENT' run.log && echo "fault seen as planted"
+
 # The changed layout, from the release's final database.
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_PNR_DIR)/frozen.toml &: $(ECO_LAYOUT_HASH)
 	rm -f $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_PNR_DIR)/frozen.toml
