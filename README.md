@@ -66,6 +66,7 @@ Every view is rebuilt from a clean checkout with these targets:
 | `make bench-extra` | parts of those runs alone, for debugging |
 | `make synth` ... `make route`, `make eco`, `make finish`, `make gds` | the flow by stage, each saving its database under `build/` |
 | `make equivalence` | placed netlist against the RTL |
+| `make eco-layout`, `make eco-equivalence`, `make signoff-eco` | a functional ECO from the patches in `eco/` on the release's routed database, its proof against the patched RTL, and its own sign-off (`doc/eco.rst`) |
 | `make check-faults`, `make own-signoff-faults`, `make handoff-readback-fault` | the own checks on planted faults |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | formal proofs for the store error count and the surviving mutants (outside CI, about 35 minutes) |
