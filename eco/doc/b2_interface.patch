@@ -1,0 +1,53 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 998b58b..d7be426 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -325,6 +325,8 @@ West transmit rules
+ - A run ends when the adapter holds no further byte of that port past its buffer, or when a packet of the other
+   port is next. A full word whose follower is not yet known is held until it is, so that ``eop`` is never missed.
+   A gap of a few cycles in the east input can therefore split a run.
++- A run also ends at the last byte of a resend when no byte of its port is ready to follow. The retry holds the
++  port's stream until that byte has left, so the run does not wait for it.
+ - ``west_tx_valid`` stays high, with data and flags unchanged, until the word is taken. ``west_tx_ready`` can change in
+   any cycle.
+ 
+@@ -548,8 +550,17 @@ Upstream copies and the local retry:
+   two USB3 packets of the port.
+ - The adapter's own link commands leave in this order: queued answers (LAU, LXU, LPMA) in the order of their requests,
+   then the LRTY, then keepalives. At the merge they go ahead of resends, and resends ahead of the stream.
+-- One resend is in flight at a time. The first is offered about 5 cycles after the LRTY leaves, and each further one
+-  about 5 cycles after the one before, one cycle later for each upstream capture in the way.
++- One resend is on its way at a time. A resend counts as sent once the ``west_tx`` word that holds its last byte has
++  been taken, and only then is the next one read. The retry and the hold of its port's stream also end only after
++  the last resend has been taken in this way.
++- With ``west_tx_ready`` high, the first resend begins on ``west_tx`` 5 cycles after the LRTY's word is taken, and
++  each further one 9 cycles after the word that ends the one before, so resends leave about 10 cycles apart. Each
++  upstream capture in the way adds a cycle, and after a cycle with ``west_tx_ready`` low the next read waits a cycle.
++- From the cycle a resend is offered at the merge until its last byte has left ``west_tx``, the overdue release of
++  its port's oldest copy waits. A resend that has been offered therefore appears on ``west_tx`` with its copy still
++  held, however long ``west_tx_ready`` stays low. A copy that is overdue by then is released within 14 cycles after
++  the word that ends the resend is taken, one more for each upstream capture in that time, and counted in
++  ``STORE_ERRORS`` as usual.
+ - An LBAD with nothing to resend (an empty list, no copy that has appeared on ``west_tx``, or the first cycle after a
+   core reset) gives LRTY alone.
+ - Upstream header packets pass a receive filter per port. A header packet is forwarded west only when its HSN is the
+@@ -577,13 +588,13 @@ Outcomes where requests meet:
+ - LBAD against a capture: a header packet of port ``p`` captured after the LBAD's cycle is resent only if it appears
+   on ``west_tx`` ahead of the LRTY. Otherwise it appears after the resends, once. A capture of either port keeps the
+   header store in its cycle, and the resend read waits a cycle, which only delays the resends.
+-- LGOOD_n from west during a retry releases the oldest copy as usual. A copy released before its resend, which only
+-  the overdue release can do, is not resent, and a resend of it already read is dropped. A resend that leaves in the
+-  cycle its copy is released still goes out.
++- LGOOD_n from west during a retry releases the oldest copy as usual. A copy released before its resend is offered,
++  which only the overdue release can do, is not resent, and a resend of it already read is dropped. A resend that the
++  merge takes in the cycle its copy is released still goes out.
+ - A second LBAD of port ``p`` before its LRTY has left has no effect of its own, since that LRTY answers it. One decoded
+-  during the resends restarts the retry once the resend in flight has left. LRTY is sent again, then every copy still
+-  held of a packet that appeared ahead of the new LRTY, from the oldest. The resend in flight and those sent before
+-  reach the host ahead of the new LRTY, and the host drops them.
++  during the resends restarts the retry once the resend on its way has left ``west_tx``. LRTY is sent again, then
++  every copy still held of a packet that appeared ahead of the new LRTY, from the oldest. The resend that was on its
++  way and those sent before reach the host ahead of the new LRTY, and the host drops them.
+ - An LBAD of the other port during a retry waits, and its retry starts in the cycle after the running one ends. Its
+   port's stream is held softly from its own LBAD on, unless the port is held for low-power entry. When retries of both
+   ports wait to start, the port that did not start the last retry goes first, so port 0 goes first after a core reset.
