@@ -580,6 +580,9 @@ Outcomes where requests meet:
 - LGOOD_n from west during a retry releases the oldest copy as usual. A copy released before its resend, which only
   the overdue release can do, is not resent, and a resend of it already read is dropped. A resend that leaves in the
   cycle its copy is released still goes out.
+- A stall of ``west_tx`` that begins after a resend has been read and lasts past its copy's ``REPLAY_TIMEOUT`` can
+  still send that resend after the copy's release at its timeout. ``REPLAY_TIMEOUT`` must therefore be set well above
+  the host's acknowledgment time with a retry included.
 - A second LBAD of port ``p`` before its LRTY has left has no effect of its own, since that LRTY answers it. One decoded
   during the resends restarts the retry once the resend in flight has left. LRTY is sent again, then every copy still
   held of a packet that appeared ahead of the new LRTY, from the oldest. The resend in flight and those sent before

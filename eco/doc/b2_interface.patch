@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 998b58b..d7be426 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -325,6 +325,8 @@ West transmit rules
+@@ -325,6 +325,8 @@
  - A run ends when the adapter holds no further byte of that port past its buffer, or when a packet of the other
    port is next. A full word whose follower is not yet known is held until it is, so that ``eop`` is never missed.
    A gap of a few cycles in the east input can therefore split a run.
@@ -11,7 +9,7 @@ index 998b58b..d7be426 100644
  - ``west_tx_valid`` stays high, with data and flags unchanged, until the word is taken. ``west_tx_ready`` can change in
    any cycle.
  
-@@ -548,8 +550,17 @@ Upstream copies and the local retry:
+@@ -548,8 +550,17 @@
    two USB3 packets of the port.
  - The adapter's own link commands leave in this order: queued answers (LAU, LXU, LPMA) in the order of their requests,
    then the LRTY, then keepalives. At the merge they go ahead of resends, and resends ahead of the stream.
@@ -31,13 +29,16 @@ index 998b58b..d7be426 100644
  - An LBAD with nothing to resend (an empty list, no copy that has appeared on ``west_tx``, or the first cycle after a
    core reset) gives LRTY alone.
  - Upstream header packets pass a receive filter per port. A header packet is forwarded west only when its HSN is the
-@@ -577,13 +588,13 @@ Outcomes where requests meet:
+@@ -577,16 +588,13 @@
  - LBAD against a capture: a header packet of port ``p`` captured after the LBAD's cycle is resent only if it appears
    on ``west_tx`` ahead of the LRTY. Otherwise it appears after the resends, once. A capture of either port keeps the
    header store in its cycle, and the resend read waits a cycle, which only delays the resends.
 -- LGOOD_n from west during a retry releases the oldest copy as usual. A copy released before its resend, which only
 -  the overdue release can do, is not resent, and a resend of it already read is dropped. A resend that leaves in the
 -  cycle its copy is released still goes out.
+-- A stall of ``west_tx`` that begins after a resend has been read and lasts past its copy's ``REPLAY_TIMEOUT`` can
+-  still send that resend after the copy's release at its timeout. ``REPLAY_TIMEOUT`` must therefore be set well above
+-  the host's acknowledgment time with a retry included.
 +- LGOOD_n from west during a retry releases the oldest copy as usual. A copy released before its resend is offered,
 +  which only the overdue release can do, is not resent, and a resend of it already read is dropped. A resend that the
 +  merge takes in the cycle its copy is released still goes out.
