@@ -307,13 +307,17 @@ signoff-bench:
 signoff-early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
-# The whole sign-off of the final layout, then the project's own checks. Both run to the end, and the target fails
-# if either failed; an open item on the pending list does not fail it. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# The whole sign-off of the release's final layout and the project's own checks on it, then the functional ECO on
+# that layout, its equivalence, its sign-off and the own checks on its layout. Every part runs to the end, and the
+# target fails if any failed; an open item on the pending list does not fail it. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from the release's run.
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(SYNTH_NETLIST)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-layout eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory own-signoff-eco || status=1; \
 	exit $$status
 
 # FUNCTIONAL ECO
@@ -349,7 +353,7 @@ eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_FINAL_
 eco-equivalence: $(ECO_EQUIVALENCE_RESULT)
 
 signoff-eco: $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_ARGS)
 
 # CONTINUOUS INTEGRATION
 ci: signoff-bench place equivalence signoff-early floorplan-check floorplan-check-fault checks check-faults

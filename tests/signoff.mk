@@ -10,7 +10,7 @@ define need_file
 @test -f $(1) || (echo "$@: no file $(1)" >&2; exit 1)
 endef
 
-.PHONY: clock-report utilization sensor-ir own-signoff
+.PHONY: clock-report utilization sensor-ir own-signoff own-signoff-eco
 .PHONY: clock-report-fault utilization-fault sensor-ir-fault own-signoff-faults
 
 # CLOCK TREE
@@ -117,6 +117,15 @@ own-signoff:
 	@echo "$$(grep -c '^PASS' $(OWN_SIGNOFF_SUMMARY)) passed, $$(grep -c '^FAIL' $(OWN_SIGNOFF_SUMMARY)) failed" \
 	  | tee -a $(OWN_SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(OWN_SIGNOFF_SUMMARY)
+
+# The same checks on the functional ECO's layout, with the patched RTL in the reset simulation. The floorplan rules
+# and the utilization are judged at placement, which the ECO keeps as the release placed it.
+own-signoff-eco:
+	$(call need_file,$(ECO_FINAL_DEF))
+	$(call need_file,$(ECO_RTL_LIST))
+	$(MAKE) --no-print-directory own-signoff OWN_SIGNOFF_DIR=$(CHECKS_DIR)/signoff_eco \
+	  FINAL_NETLIST=$(ECO_FINAL_NETLIST) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_SPEF=$(ECO_FINAL_SPEF) \
+	  XCHECK_RTL="$$(grep -v thermal_sensor $(ECO_RTL_LIST) | tr '\n' ' ')"
 
 # The floorplan and scan rules of CI, held again on the final layout.
 .PHONY: floorplan-check-final
