@@ -1,8 +1,6 @@
-diff --git a/doc/design_review.rst b/doc/design_review.rst
-index b480f52..9283949 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -9,8 +9,10 @@ the RTL.
+@@ -9,8 +9,10 @@
  
  Later changes to the architecture got the same kind of review, by reviewers who had no part in them and read the
  requirements, the plan and the change. Rows C1 to C5 come from the review of the local retry toward the host, and
@@ -15,7 +13,7 @@ index b480f52..9283949 100644
  says, and each row names the test or run in this repository that covers it, with its state.
  
  Bench runs are named by their plusargs (``+test=NAME``) and run with ``make bench``. A state of "open" means the test
-@@ -273,3 +275,39 @@ or run exists but has not passed yet, or has not been run; the README's table of
+@@ -273,3 +275,49 @@
       - ``+test=down_partial_words``: 184 joins in the bench of ``e076eb9``, among them 16 splits of a joined head
         word, 2 joins during a split, cut, empty and header-packet second words, and fills in front of the staged
         word
@@ -29,8 +27,11 @@ index b480f52..9283949 100644
 +       ``STORE_ERRORS`` rises by 1 in the retry where the note gives 3 (two overdue releases and the LGOOD_n that then
 +       releases nothing).
 +     - moderate
-+     - None in the RTL, which follows the model. The interface note says that the oldest copy waits through every
-+       resend of its port, and bounds its release from the word that ends the last resend of the retry.
++     - None in the RTL, which follows the model. ``eco/doc/b2_interface.patch`` now says that the oldest copy waits
++       while any resend of its port is on its way and can stay held until the retry's last resend has left, gives
++       the 14 cycles from the word that ends a resend only when no further resend of the port is offered first, and
++       says that an LGOOD_n that arrives while the copy is held releases it without a count. Fixed in the patch,
++       which is applied when the ECO is released.
 +     - none yet: a retry with two resends stalled past the timeout, checking the cycle of each release and
 +       ``STORE_ERRORS``
 +   * - E2
@@ -44,7 +45,12 @@ index b480f52..9283949 100644
 +       ``resend_left``, which the retry does not compare. The timer section's claim that the modulo compare never goes
 +       wrong fails for a copy held through a stall of 2^24 cycles (13.4 ms), which then looks new again.
 +     - minor
-+     - A patch of the regenerator section in ``eco/doc``, beside that of the interface note.
++     - ``eco/doc/b2_regenerator.patch`` adds the flag for a resend on its way to ``west_tx``, the read after
++       ``resend_left`` at R4 with the spacing of about 10 cycles, the held release at S5, the wait after a stall
++       with what it costs and without its old reason, the timer's wrap for a copy held through a long stall, and the
++       packer and the port of ``resend_left`` among the departures from the model. The wait after a stall goes with
++       the retry's stalls, not the departures, because the model's upstream runs wait the same way. Fixed in the
++       patch, which is applied when the ECO is released.
 +     - none needed for the text. The spacing was measured in the cases of E1 and E3.
 +   * - E3
 +     - The interface note puts the first resend on ``west_tx`` 5 cycles after the word that carries the LRTY. When a
@@ -52,6 +58,8 @@ index b480f52..9283949 100644
 +       goes on sending after the LBAD, the packer holds the LRTY for its follower. The LRTY then leaves with the
 +       first 8 bytes of the resend in one word, and the resend's last 12 bytes follow in the next.
 +     - minor
-+     - The note says that the LRTY waits in the packer while a packet of its port waits in the buffer, and then
-+       shares its word with the first resend.
++     - ``eco/doc/b2_interface.patch`` now gives the 5 cycles only with no packet waiting behind the hold, and says
++       that such a packet makes the LRTY wait for what follows it and leave in the same run as the first resend,
++       with the resend's first 8 bytes in its word when the LRTY starts at byte 0. The regenerator patch says the
++       same of the packer. Fixed in the patch, which is applied when the ECO is released.
 +     - none yet: a retry with a header packet of the port in the buffer behind the LBAD, checking the LRTY's word
