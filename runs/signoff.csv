@@ -17,17 +17,17 @@ usb3_adapter,bench_up_gbps,160
 usb3_adapter,bench_up_latency_cycles,11
 usb3_adapter,bench_west_rx_gbps,158.3
 usb3_adapter,bench_west_tx_gbps,154.1
-usb3_adapter,cell_area_um2,10685.9
+usb3_adapter,cell_area_um2,10719.5
 usb3_adapter,core_area_um2,46280.7
 usb3_adapter,die_area_um2,47234.3
 usb3_adapter,die_aspect,1.50107
 usb3_adapter,excepted_endpoints,316
 usb3_adapter,exceptions,12
-usb3_adapter,hold_slack_ns,0.011576
+usb3_adapter,hold_slack_ns,0.009393
 usb3_adapter,max_delays_ns,0.8
 usb3_adapter,period_ns,0.8
-usb3_adapter,power_mw,181.689
-usb3_adapter,setup_slack_ns,0.012383
-usb3_adapter,synth_cells,56453
+usb3_adapter,power_mw,181.944
+usb3_adapter,setup_slack_ns,0.023368
+usb3_adapter,synth_cells,55253
 usb3_adapter,timed_endpoints,59660
-usb3_adapter,wire_length_um,674517
+usb3_adapter,wire_length_um,674729

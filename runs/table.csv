@@ -9,3 +9,5 @@ r009,086174f,routed; slack and electrical only,+15.4,0.0,+10.8,not read,not run,
 r010,80a5242,routed; ir slack electrical rtl equiv only,+13.2,0.0,+10.5,not read,not run,,,266.274 x 177.39,downstream capture window; filter CRC-5; packer reserve word; top edge rail fed by M8 (IR VDD 1.64%)
 r011,ec38e74,routed; sign-off stopped during drc,slack check passed,0.0,not read,0 short of tracks,not read,,,266.274 x 177.39,electrical failed on 4 pins of slew at SS; stopped so that the ECO fix could run whole
 r012,a286fd2,routed and signed off (command PASS; own clock report FAIL),+12.4,0.0,+11.6,0 short of tracks,0,67008,10686,266.274 x 177.39,ECO stage repairs slew; SIGNOFF PASS 27 of 27; own checks 6 of 7 (3 SRAM leads under 15 ps); utilization 53.99% at placement
+r013,35766b0,routed and signed off (command PASS; own scan walk FAIL),+23.4,0.0,+9.4,0 short of tracks,0,66147,10720,266.274 x 177.39,SRAM leads measured and corrected in the ECO stage (all 20 in 18.3 to 36.3 ps); STORE_ERRORS takes every event; own scan walk stopped at a clock inverter on chain 6
+r014,c94f40f,routed and signed off (command PASS; own checks 7 of 7),+23.4,0.0,+9.4,0 short of tracks,0,66147,10720,266.274 x 177.39,release 1.1; layout equal to r013's; SIGNOFF PASS 27 of 27; utilization 53.86% at placement; clk port skew 14.0 ps at SS
