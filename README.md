@@ -8,39 +8,44 @@ resent from the upstream header store. It is a flat ASAP7 block with 20 kit SRAM
 
 ![placed die](doc/images/placed.png)
 
-**State: not signed off.** The sign-off command gives SIGNOFF PASS, but the project's own clock report fails on three
-SRAM clock leads, and signing off needs both. Release 1.0 is tag `v1.0` on commit `a286fd2`, whose `make signoff` from
-a clean checkout and an empty build folder is run r012 (`runs/r012_closing_run.rst`). Its `signoff run` gives SIGNOFF
-PASS on 27 checks, `signoff run signoff/usb3_adapter.toml --release` on the same build gives SIGNOFF PASS on 28, and
-`make own-signoff` passes 6 of 7. What the release holds and its known limitations are in `doc/release.rst`.
+**State: not signed off.** Release 1.1 is commit `c94f40f`. Its `make signoff` from a clean checkout and an empty
+build folder is run r014 (`runs/r014_release_1_1.rst`): SIGNOFF PASS on 27 checks, and `make own-signoff` passes 7
+of 7, the clock report included. `signoff run signoff/usb3_adapter.toml --release` on the same build is given in
+`doc/release.rst`. One item stays open, so the block is not signed off: `make mutant-proofs` does not decide the
+proof for one mutant survivor (see the open items). Release 1.0 is commit `a286fd2` (run r012). What each release
+holds and its known limitations are in `doc/release.rst`.
 
 ## Targets and results
 
-Figures are from run r012, commit `a286fd2`. Timing is at SS, TT and FF on extracted parasitics with 5% OCV; paths
+Figures are from run r014, commit `c94f40f`. Timing is at SS, TT and FF on extracted parasitics with 5% OCV; paths
 through the SRAMs and the sensor rest on typical-only views and are estimates.
 
-| target | specification | measured (run r012) | state |
+| target | specification | measured (run r014) | state |
 |---|---|---|---|
-| core clock, setup | 1.25 GHz at SS, 24 ps uncertainty, 5% OCV | +12.4 ps `func` at SS, +150.6 TT, +207.0 FF; `shift` +616.7 at SS; TNS 0 | met |
-| hold | SS, TT and FF, 8 ps uncertainty | +11.6 ps at FF, +23.4 TT, +37.4 SS, both modes | met |
-| clock tree | clock-pin slew at most 60 ps at TT; port registers within sign-off's window | slew 32.6 ps, `clk` port skew 36.5 ps at SS in `func` (at most 40), latency 308 ps, skew 53.8 ps | met |
-| SRAM clock lead (plan) | 15 to 45 ps ahead of the flops within 40 um, at SS | 17 of 20 inside; `u_down_buffer` bank0_low -0.9, bank1_high 10.6, bank1_low 12.8 ps | missed (listed) |
+| core clock, setup | 1.25 GHz at SS, 24 ps uncertainty, 5% OCV | +23.4 ps `func` at SS, +155.3 TT, +209.9 FF; `shift` +619.0 at SS; TNS 0 | met |
+| hold | SS, TT and FF, 8 ps uncertainty | +9.4 ps at FF, +16.7 TT, +35.9 SS, both modes | met |
+| clock tree | clock-pin slew at most 60 ps at TT; port registers within sign-off's window | slew 31.8 ps, `clk` port skew 14.0 ps at SS in `func` (at most 40), latency 298 ps, flop skew 38.8 ps at SS | met |
+| SRAM clock lead (plan) | 15 to 45 ps ahead of the flops within 40 um, at SS | all 20 inside, 18.3 to 36.3 ps (own clock report) | met |
 | latency, 20-byte header packet | at most 12 cycles each way | 10 down, 11 up | met |
-| throughput at the east edge | 160 Gbps each way | 160.0 down, 160.0 up (160.0 down at workload seeds 1 to 6) | met |
+| throughput at the east edge | 160 Gbps each way | 160.0 down, 160.0 up | met |
 | west-edge bulk rate | about 158 Gbps (stated) | 158.3 at `west_rx` | as stated |
 | alternating single packets | rate stated | 100.0 Gbps header packets, 80.0 link commands | as stated |
 | local answer to LGO_Ux | within the interface note's derived bound of 480 cycles | at most 273 cycles in the bench | met |
-| static IR drop | 2% a rail, sensor supply included | `VDD` 1.64% (10.3 mV), `VSS` 1.57%, `VDD_SENSOR` 0.16%; own sensor check 0.91 mV at 2 mA | met |
-| power at SS | (estimate for IR) | 181.7 mW, of which 152.8 mW in the SRAMs and sensor | estimate: SRAM power is the specification's figure on top of their Liberty's, which counts their clock-pin power |
+| static IR drop | 2% a rail, sensor supply included | `VDD` 1.64% (10.4 mV), `VSS` 1.57%, `VDD_SENSOR` 0.16%; own sensor check 0.91 mV at 2 mA | met |
+| power at SS | (estimate for IR) | 181.9 mW, of which 152.9 mW in the SRAMs and sensor | estimate: SRAM power is the specification's figure on top of their Liberty's, which counts their clock-pin power |
 | DRC, LVS, routing | clean | 0 DRC markers judged, LVS 7 of 7, 0 router markers, no open or short | met (DRC on 98 of 486 windows) |
-| outline | 3:2 at 53% utilization, frozen at RTL freeze; die area 46,990 to 47,240 um2, aspect 1.49 to 1.51 | 266.274 x 177.39 um, 47,234 um2, aspect 1.501; 53.99% at placement, 56.6% routed | met, 0.01 points of utilization left |
+| outline | 3:2 at 53% utilization, frozen at RTL freeze; die area 46,990 to 47,240 um2, aspect 1.49 to 1.51 | 266.274 x 177.39 um, 47,234 um2, aspect 1.501; 53.86% at placement, 56.7% routed | met, 0.14 points of utilization left |
 | SLVT share | at most 35% of cells | 10.0% of placed cells (own check) | met |
-| cells | about 48,000 (estimate) | 56,453 synthesized, 13,995 registers; 67,008 placed, with the clock tree and hold buffers, fill and taps aside | within the size bar |
+| cells | about 48,000 (estimate) | 55,253 synthesized, 13,997 registers; 66,147 placed, with the clock tree and hold buffers, fill and taps aside | within the size bar |
 | scan | 16 chains, 0 to 14 balanced within 5% | chains of 925 to 926 flops and 110 on `ring_clk`, each shifts a pattern (own check) | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | met |
 | gate simulation, equivalence, crossings | every bench run on both netlists | 24 of 24; equivalence 6 of 6; crossings 6 of 6 | met |
-| sign-off | SIGNOFF PASS and the own scripts | SIGNOFF PASS (27 of 27); own checks 6 of 7 | clock report open |
+| array reads | no read past the end of an array | three reads that synthesis warns of proved in range (`make array-proofs`) | met |
+| sign-off | SIGNOFF PASS and the own scripts | SIGNOFF PASS (27 of 27); own checks 7 of 7 | met; one mutant proof open |
+
+The two thin margins are the `clk` port skew at SS in `func` (14.0 ps against 40 in r014, 36.5 ps in r012) and the
+utilization at placement (53.86% against at most 54%).
 
 ## Running
 
@@ -57,7 +62,7 @@ Every view is rebuilt from a clean checkout with these targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the layout to GDS, the whole `signoff run`, then `make own-signoff`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the release's layout to GDS, the whole `signoff run` and `make own-signoff`, then the functional ECO on that layout with its proof, its own `signoff run` and `make own-signoff-eco`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make own-signoff` | the project's own checks on the final layout: scan shift through every chain, SLVT share, four-state reset simulation, clock report, floorplan and utilization at placement, sensor supply drop |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, one SDC a mode written by the timer, and the sensor's LEF, Liberty and stub, in `build/handoff` |
 | `make handoff-readback` | the hand-off views read back into the timer with the block in a wrapper, and the LEF's pins against the GDS and `doc/pins.rst` |
@@ -106,20 +111,16 @@ The project needs these installed tools:
 
 The design is not signed off. `signoff/pending` lists every open item with its figure; in short:
 
-- The project's clock report fails on three SRAMs of the downstream buffer, whose clock pins lead their flops by
-  -0.9, 10.6 and 12.8 ps at SS against the plan's 15 to 45 ps. The tree stage chooses each SRAM's feed before timing
-  repair and the ECO stage, which move the leads afterwards. Sign-off's hold at the SRAM pins passes.
 - The proof for one surviving mutant (the reset term in the enable of the down delineator's stage 1 clock gate) is
-  undecided after 30 minutes; `make mutant-proofs` fails on it. Two more survivors of the mutant check stand: the
-  reset value of the local retry's `last_started`, which a new bench check caught as a hand-made mutant but not in
-  the check's own draw (cause not found), and a load enable of the up delineator, argued unobservable in
-  `doc/verification.rst`. The store error counter's survivor led to a fix: the counter no longer clips at 15
-  waiting events and loses the rest, and a proof shows that no event is lost. The mutant check has not been run
-  since.
+  undecided, so `make mutant-proofs` fails on it. In run r014 the mutant check caught 29 of 30 and 18 of 20. Its
+  other survivors are the buffer overflow term, proved equal by `make mutant-proofs`, and a load enable of the up
+  delineator (`doc/verification.rst`).
 - A stall of `west_tx` that begins after a resend read and outlasts the copy's `REPLAY_TIMEOUT` can still send a
-  released copy (review table, row B2); the interface note asks for a timeout well above the host's acknowledgment
-  time. The protocol model note gives the rule for an ECO, which `make model` checks.
-- The frozen outline leaves 0.01 points of utilization at placement (53.99% against 53 +- 1%).
+  released copy in release 1.1 (review table, row B2); the interface note asks for a timeout well above the host's
+  acknowledgment time. The fix is prepared as a functional ECO on release 1.1's routed layout (`doc/eco.rst`): the
+  RTL and bench patches in `eco/`, the protocol model's rule (`make model`), and a review whose rows wait in
+  `eco/doc/`. The ECO has not yet been signed off.
+- The frozen outline leaves 0.14 points of utilization at placement (53.86% against 53 +- 1%).
 - The protocol models leave out Recovery, the upstream direction end to end, credits, crossing low-power requests,
   LGO_U2 and LGO_U3, and a retry that meets a low-power hold (the plan's protocol model section).
 - The sensor's views and the SRAMs' timing are typical-only estimates.
