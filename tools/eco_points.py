@@ -29,28 +29,70 @@ def pair(arguments):
 
 
 # POINTS
-# A point a line: the register, port or macro pin, and the role of the point on it.
+# A point a line: the register, port or macro pin, and the role of the point on it. The search lists the points in
+# its reason, or in its diagnosis, or in both. The reason's list is taken where it is whole, since the diagnosis may
+# stop short of what it found. A list that does not hold as many points as the report counts fails the step.
+SUMMARY = re.compile(r"(\d+) compare points seem to differ and (\d+) are not decided")
+KINDS = ("differs", "open")
+
+
+def reason_points(reason):
+    objects = reason.get("objects")
+    if not isinstance(objects, list):
+        return None
+    counted = SUMMARY.search(reason.get("detail", ""))
+    if not counted:
+        sys.exit(f"the reason's count is not readable: {reason.get('detail', '')!r}")
+    expected = int(counted.group(1)) + int(counted.group(2))
+    if int(reason.get("objects_count", -1)) != expected or len(objects) != expected:
+        return None
+    found = []
+    for item in objects:
+        kind, _, point = str(item).partition(" ")
+        if kind not in KINDS or not point:
+            sys.exit(f"unknown entry in the reason's list: {item!r}")
+        # An open point is taken as changed, so its cone is copied and the final proof decides it.
+        found.append(point)
+    return found
+
+
+def diagnosis_points(diagnosis):
+    if not isinstance(diagnosis, dict) or "failing" not in diagnosis:
+        return None
+    if len(diagnosis["failing"]) != diagnosis.get("failing_found"):
+        return None
+    found = [item["golden"] for item in diagnosis["failing"]]
+    found += [item if isinstance(item, str) else item["golden"] for item in diagnosis.get("open", [])]
+    return found
+
+
 def points(arguments):
     with open(arguments.report) as report_file:
         report = json.load(report_file)
     verdict = report.get("verdict")
-    codes = [reason.get("code") for reason in report.get("reasons", [])]
+    reasons = report.get("reasons", [])
+    codes = [reason.get("code") for reason in reasons]
     if verdict == "EQUIVALENT":
         found = []
+        source = "no point"
     elif verdict == "INCONCLUSIVE" and codes == ["points-left"]:
-        diagnosis = report["diagnosis"]
-        found = [item["golden"] for item in diagnosis["failing"]]
-        # An open point is taken as changed, so its cone is copied and the final proof decides it.
-        found += [item if isinstance(item, str) else item["golden"] for item in diagnosis.get("open", [])]
-        if len(diagnosis["failing"]) != diagnosis["failing_found"]:
-            sys.exit(f"{diagnosis['failing_found']} points differ, but the report lists {len(diagnosis['failing'])}")
+        found = reason_points(reasons[0])
+        source = "reason"
+        if found is None:
+            found = diagnosis_points(report.get("diagnosis"))
+            source = "diagnosis"
+        if found is None:
+            diagnosis = report.get("diagnosis") or {}
+            sys.exit(f"no whole list of points: the reason counts {reasons[0].get('objects_count')} and lists "
+                     f"{len(reasons[0].get('objects') or [])}, the diagnosis found {diagnosis.get('failing_found')} "
+                     f"and lists {len(diagnosis.get('failing') or [])}")
     else:
         sys.exit(f"no list of points: verdict {verdict}, reasons {codes}: {report.get('why', '')}")
     with open(arguments.output, "w") as output:
         for point in sorted(set(found)):
             target, _, role = point.rpartition(":")
             output.write(f"{target or role} {role if target else '-'}\n")
-    print(f"points that differ from the release: {len(set(found))}")
+    print(f"points that differ from the release: {len(set(found))}, from the {source}")
 
 
 parser = argparse.ArgumentParser(description="The checker's points search between the release and the patched netlist.")
