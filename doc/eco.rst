@@ -52,7 +52,10 @@ patched netlist with the release's final netlist, with registers paired by name 
 every point that differs. The search stops on any register that has no partner, so each netlist first gets a plain
 flop for every register that only the other one has. A patch that adds a register always needs this, and synthesis of
 the patched RTL may also keep a different one of two equal or unread registers than the release did. Points on these
-flops are passed over.
+flops are passed over. They differ only because a plain flop has its data tied low and its clock on the port, while
+the register that it stands for sits under a clock gate.
+
+The step takes the checker's whole list of points, and fails when the report counts more points than it lists.
 
 The patched netlist stands for the patched RTL here because the RTL reference does not name its registers as the
 netlists do. The proof at the end closes the loop.
@@ -60,17 +63,27 @@ netlists do. The proof at the end closes the loop.
 Cones
 -----
 
-``flow/eco_cones.py`` walks back from each changed point through the patched netlist and writes the cells and their
-connections as Tcl lists (``build/eco/cones.tcl``). A cone ends at:
+``flow/eco_cones.py`` finds where the release must change and cuts the new logic out of the patched netlist as Tcl
+lists (``build/eco/cones.tcl``). Both netlists are simulated on 8,192 random patterns, with registers, macro outputs
+and input ports as inputs paired by name and ``scan_en`` at 0. A net of the patched netlist whose patterns a release
+net carries is read from the release, and one whose complement a release net carries is read through a new
+inverter. A constant is read only from a tie cell.
 
-- a register or macro output that the release has, by name,
-- an input port, read behind its buffer in the release,
-- the net into a point that did not change, which holds the same function in both netlists and is read in the release
-  ahead of its hold buffers.
+We mend the release where the change enters it, not at every point that the change reaches:
 
-Buffers of the patched netlist are left out, since the repair buffers the new nets for their own loads. A register
-that the release lacks and that a cone reads is added with its own cone. New cells and nets take the prefix ``eco_``,
-and registers keep their names from synthesis.
+- A candidate gives the function of one patched net to the loads of one release net, either all of its loads or
+  those in the fan-in of the points still to mend. The release net is one that holds the patched net's patterns when
+  the new registers are held at 0, or one that feeds the patched net's driver.
+- Each candidate is simulated on the release. The one that mends the most changed points and breaks none is kept,
+  and the search goes on until every changed point agrees. Each changed point is a candidate of its own, so at worst
+  the search ends with the plain cone of every point.
+- The new logic of a candidate reads only release nets outside the fan-out of the chosen candidates, so that no loop
+  can form. A new register may read any release net, since it breaks the loop.
+
+The script stops when the simulation tells apart a point that the checker found equal. Patterns cannot prove two
+nets equal, and a changed point that no pattern tells apart is taken on trust here, so the proof at the end decides.
+Buffers of the patched netlist are left out, since the repair buffers the new nets for their own loads. New cells and
+nets take the prefix ``eco_``, and registers keep their names from synthesis.
 
 Layout
 ------
@@ -82,8 +95,9 @@ Layout
 - Each release net that new logic reads gets a buffer of its own beside its driver (``eco_tap_*``). Without these, the
   new loads and their wires slow release paths through weak flop outputs, which the repair cannot mend while it holds
   the release's cells.
-- The changed points are joined to the new cones, and cells left with no load are removed back through their inputs. A
-  register is removed only if the patched netlist lacks it, and its scan chain is closed around it.
+- The release pins that the search chose are joined to the new logic, and cells left with no load are removed back
+  through their inputs. A register is removed only if the patched netlist lacks it, and its scan chain is closed
+  around it.
 - Each new cell starts at the mean place of what it joins. A new register takes the clock leaf of the nearest flop
   under the same port or clock gate and enters that flop's scan chain just ahead of it, so no chain changes its end.
 - Every release cell is locked around the legalizer, the nets whose pins or cells changed lose their wires, and they
@@ -120,9 +134,23 @@ Its own goals bound the cells added and removed. The goal on the new test's figu
 What has been run
 -----------------
 
-The flow has run end to end on a stand-in change kept out of the repository: two registers added in
-``local_retry`` that hold the resend hold for one more cycle of ``stream_hold``. The release's database was built from
-commit ``0654e3b`` and the flow was that of commit ``ae0a847``, at 4 threads.
+Review row B2
+~~~~~~~~~~~~~
+
+``eco/b2_resend_left.patch`` has run through the layout, both proofs, the fault case and the sign-off checks
+``frozen``, ``equiv``, ``slack``, ``electrical`` and ``routing`` on the database of run r014, with the flow of commit
+``e5e8e12``. Of the 313 points that the search listed, 274 differ in function and 39 come from pairing by name.
+Three patched nets on five release pins mended all of them, with 63 cells added and 3 removed. Sign-off read setup
+at +16.1 ps and hold at +9.4 ps, and every check that was run passed. The record "Run r014: the B2 patch as a
+functional ECO" in ``runs/`` gives the points, the figures and what was not run.
+
+Stand-in change
+~~~~~~~~~~~~~~~
+
+The flow was first run end to end on a stand-in change kept out of the repository: two registers added in
+``local_retry`` that hold the resend hold for one more cycle of ``stream_hold``. The cones were then cut point by
+point. The release's database was built from commit ``0654e3b`` and the flow was that of commit ``ae0a847``, at 4
+threads.
 
 .. list-table::
    :header-rows: 1
