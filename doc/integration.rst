@@ -5,8 +5,8 @@ USB3 tunnel adapter integration note
 east and north edges and its supplies on M9 bump pads. This note gives what the chip needs to place, connect, power
 and time it. The ports' behaviour is in the interface note, and the plan gives the floorplan and clocking.
 
-Every figure below is from run r012 (commit ``a286fd2``), unless a row names another run. Figures that rest on the
-typical-only SRAM and sensor views are marked as estimates.
+Every figure below is release 1.1's, from run r014 (commit ``c94f40f``), unless a row names another run. Figures
+that rest on the typical-only SRAM and sensor views are marked as estimates.
 
 Views
 -----
@@ -50,7 +50,7 @@ fails if a hand-off SDC holds a ``source`` line.
   it would lose its clock in a timer that holds the gate's test enable at 1 in shift mode, and every port delay with
   it.
 - One register stands for every corner, while sign-off takes the mean at each corner. In the read-back its arrival
-  is 3.8 ps before sign-off's mean at SS and 1.7 ps before it at FF.
+  is 0.4 ps before sign-off's mean at SS and 1.8 ps before it at FF.
 - The written files carry no comments. The reasons for the case analysis, the crossing bounds and the derates are in
   ``constraints/``.
 
@@ -61,12 +61,12 @@ in a comment in the cell and in the ``clk`` group, which ``flow/views.tcl`` writ
 fan-out of every pin. Inside the block every SRAM and sensor path is an estimate.
 
 ``make handoff-readback`` reads the views back as an integrator would and compares the abstract's pins with the GDS
-and the pin table (``runs/r012_handoff_readback.rst``). Two of its findings matter at the chip:
+and the pin table (``runs/r014_handoff_readback.rst``). Two of its findings matter at the chip:
 
-- The SS timing view gives ``clk`` a minimum period of 799.06 ps, from the flow's own extraction, whose worst setup
-  path at SS has +0.9 ps. Sign-off, on its extraction, met 800 ps with +12.4 ps. A chip timer that checks the view's
-  minimum period therefore finds ``clk`` met by less than 1 ps. The view of run r008 gave 800.9 ps.
-- At the ``clk`` outputs the timing views read 10 to 23 ps less slack than the block's own netlist and parasitics,
+- The SS timing view gives ``clk`` a minimum period of 789.45 ps, from the flow's own extraction, whose worst setup
+  path at SS has +10.6 ps. Sign-off, on its extraction, met 800 ps with +23.4 ps. A chip timer that checks the
+  view's minimum period therefore finds ``clk`` met by 10.6 ps. The view of release 1.0 (run r012) gave 799.06 ps.
+- At the ``clk`` outputs the timing views read 11 to 25 ps less slack than the block's own netlist and parasitics,
   so they err on the safe side there. At the inputs both agree within 1.1 ps.
 
 Placement and keep-outs
@@ -102,7 +102,7 @@ Layers
    * - M1, M2
      - cell rails
    * - M2 to M7
-     - signal routing (87, 160, 155, 104, 137 and 32 mm from M2 to M7), clock tree on M4 to M7
+     - signal routing (92, 150, 142, 104, 148 and 39 mm from M2 to M7), clock tree on M4 to M7
    * - M4 and M6
      - west and east pins
    * - M5 and M7
@@ -114,8 +114,8 @@ Pins
 ----
 
 Pins sit on the die edge in bit order and alternate between two layers. The pin table (``doc/pins.rst``, written by
-``flow/pin_table.tcl`` from the final DEF) gives every pin's layer and centre. Written again from run r012's final
-DEF, it is unchanged. In summary, with the span measured along the edge:
+``flow/pin_table.tcl`` from the final DEF) gives every pin's layer and centre. Written again from run r014's final
+DEF, it is unchanged since release 1.0. In summary, with the span measured along the edge:
 
 .. list-table::
    :header-rows: 1
@@ -198,20 +198,20 @@ feeds each rail only at its pads, and the project's ``sensor-ir`` check.
      - value
      - note
    * - power at SS, whole block
-     - 181.7 mW
+     - 181.9 mW
      - estimate, through the SRAM share
    * - SRAMs and sensor
-     - 152.8 mW
+     - 152.9 mW
      - estimate, the specification's 4, 6 and 2.5 mW a macro and 1.4 mW for the sensor on top of their typical
        Liberty power
    * - standard cells
-     - 28.8 mW
-     - clock tree 4.9, registers 10.8, logic 13.1
+     - 29.1 mW
+     - clock tree 4.9, registers 10.9, logic 13.3
    * - leakage
      - 3.2 mW
      - part of the figures above
    * - ``VDD`` drop
-     - 10.3 mV, 1.64%
+     - 10.4 mV, 1.64%
      - worst at (233.162, 155.472), at a downstream buffer SRAM
    * - ``VSS`` drop
      - 9.9 mV, 1.57%
@@ -279,14 +279,14 @@ shift, and carry no timing arc.
      - skew at port registers (ps)
    * - ``clk``
      - SS / TT / FF
-     - 307.7 / 227.4 / 181.9
-     - 36.5 / 23.4 / 16.4 (40.5 at SS in shift)
+     - 298.7 / 220.4 / 176.6
+     - 14.0 / 10.8 / 11.0 (22.0 at SS in shift)
    * - ``ring_clk``
      - SS / TT / FF
-     - 173.0 / 129.5 / 104.7
-     - 1.0 / 1.5 / 2.3
+     - 180.2 / 133.9 / 107.8
+     - 2.0 / 1.9 / 2.4
 
-Over all 13,995 registers sign-off gives a skew of 53.8 ps, and the clock-pin slew is 32.6 ps at TT.
+Over all 13,997 registers sign-off gives a skew of 37.4 ps, and the clock-pin slew is 31.8 ps at TT.
 
 Resets
 ------
@@ -320,7 +320,9 @@ Scan
 
 Scan shifts at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. The scan flops have an inverting output, so a chain with an odd number of inversions returns its
-pattern inverted. Lengths and inversions are those of the project's scan check on the final netlist.
+pattern inverted. Lengths and inversions are those of the project's scan check on the final netlist. Timing repair
+can put inverters on a chain, and the inverting chains of release 1.0 differ from these. The test program must take
+them from the release in use.
 
 .. list-table::
    :header-rows: 1
@@ -333,19 +335,19 @@ pattern inverted. Lengths and inversions are those of the project's scan check o
      - ``clk``
      - 925
      - as shifted in
-   * - 3, 6, 9, 12
+   * - 5, 10
      - ``clk``
      - 925
      - inverted
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13
-     - ``clk``
-     - 926
-     - as shifted in
-   * - 14
+   * - 1, 2
      - ``clk``
      - 926
      - inverted
+   * - 3, 4, 6, 7, 8, 9, 11, 12, 13, 14
+     - ``clk``
+     - 926
+     - as shifted in
    * - 15
      - ``ring_clk``
      - 110
-     - as shifted in
+     - inverted
