@@ -109,8 +109,8 @@ What did not agree
   worst path, from ``u_up_buffer.bank3_low.read_data[22]`` to ``u_decapsulator.fifo[2].stored[6]``, the read-back's
   timer finds +21.6 ps. Both timers give the same clock arrivals (within 0.1 ps), reconvergence credit and setup
   time there, and the 11.0 ps between them lies almost all in the delay of two cells, ``_080893_`` (3.9 ps) and
-  ``_087131_`` (6.9 ps). Why the two timers differ at these cells was not traced. The views follow the flow's timer, the more
-  pessimistic of the two.
+  ``_087131_`` (6.9 ps). Why the two timers differ at these cells was not traced. The views follow the flow's
+  timer, the more pessimistic of the two.
 
 Against r012's read-back
 ------------------------
