@@ -42,10 +42,47 @@ index 5e729e7..bedd19b 100644
          while (up_list[p].size() > 0 && now >= up_list[p][0].origin + replay_timeout()) begin
            if (trace)
 diff --git a/tb/usb3_adapter_tb.sv b/tb/usb3_adapter_tb.sv
-index c878db8..dd50a41 100644
+index c878db8..f8f1514 100644
 --- a/tb/usb3_adapter_tb.sv
 +++ b/tb/usb3_adapter_tb.sv
-@@ -2922,6 +2922,9 @@ module usb3_adapter_tb;
+@@ -2336,14 +2336,24 @@ module usb3_adapter_tb;
+     check_counters("after retries across core resets", 1);
+   endtask
+ 
++  // Random damage can draw fewer than NO_FAR_ANSWER_LBADS on a port in the first 6,000 cycles, so the traffic goes
++  // on until both ports have had that many, and the check of the count fails if the bound comes first.
++  localparam int NO_FAR_ANSWER_LBADS = 5;
++
++  function automatic bit lbads_short(int least);
++    return u_west.lbads_sent[0] - lbads_before[0] < least || u_west.lbads_sent[1] - lbads_before[1] < least;
++  endfunction
++
+   // The far end does not answer the forwarded LBAD, and the host recovers from the adapter's retry alone.
+   task automatic test_retry_no_far_answer();
+     longint phase_end;
++    longint phase_limit;
+     retry_setup(0);
+     u_west.hit_spacing = '{10, 10};
+     u_west.hit_resend_percent = 5;
+     phase_end = cycle + 6000;
+-    while (cycle < phase_end) begin
++    phase_limit = cycle + 30000;
++    while (cycle < phase_end || lbads_short(NO_FAR_ANSWER_LBADS) && cycle < phase_limit) begin
+       if (u_switch.queued(0) < 10)
+         switch_mixed(0);
+       if (u_switch.queued(1) < 10)
+@@ -2356,8 +2366,8 @@ module usb3_adapter_tb;
+     u_west.hit_spacing = '{0, 0};
+     u_west.hit_resend_percent = 0;
+     retry_drain();
+-    require_retries(0, 5, "retries without the far end");
+-    require_retries(1, 5, "retries without the far end");
++    require_retries(0, NO_FAR_ANSWER_LBADS, "retries without the far end");
++    require_retries(1, NO_FAR_ANSWER_LBADS, "retries without the far end");
+     if (u_switch.far_resends != far_resends_before)
+       bench_error($sformatf("the far end resent %0d header packets while told not to answer",
+                             u_switch.far_resends - far_resends_before));
+@@ -2922,6 +2932,9 @@ module usb3_adapter_tb;
        seed = 1;
      seed_random(seed);
      traffic = new;
@@ -55,7 +92,7 @@ index c878db8..dd50a41 100644
      void'($value$plusargs("cycle_limit=%d", cycle_limit));
      adapter_model::trace = $test$plusargs("trace");
      $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
-@@ -3192,6 +3195,234 @@ module usb3_adapter_tb;
+@@ -3192,6 +3205,234 @@ module usb3_adapter_tb;
      configure(REG_REPLAY, REPLAY_RESET);
    endtask
  
@@ -290,7 +327,7 @@ index c878db8..dd50a41 100644
    task automatic retry_finish();
      u_west.receiver = 0;
      u_switch.track_headers = 0;
-@@ -3225,6 +3456,8 @@ module usb3_adapter_tb;
+@@ -3225,6 +3466,8 @@ module usb3_adapter_tb;
      retry_finish();
      test_retry_overdue();
      retry_finish();
@@ -299,7 +336,7 @@ index c878db8..dd50a41 100644
      test_retry_latency();
      retry_figures(1);
    endtask
-@@ -3243,6 +3476,7 @@ module usb3_adapter_tb;
+@@ -3243,6 +3486,7 @@ module usb3_adapter_tb;
          "retry_crossed": test_retry_crossed();
          "retry_cases": test_retry_cases();
          "retry_overdue": test_retry_overdue();
