@@ -12,10 +12,18 @@ index 8ea4e9b..5e3fd28 100644
  BENCH_MISSES :=
  BENCH_PERIOD_NS := 0.8
 diff --git a/tb/usb3_adapter_model.sv b/tb/usb3_adapter_model.sv
-index 5e729e7..bedd19b 100644
+index 5e729e7..95241fd 100644
 --- a/tb/usb3_adapter_model.sv
 +++ b/tb/usb3_adapter_model.sv
-@@ -116,6 +116,8 @@ package usb3_adapter_model;
+@@ -8,6 +8,7 @@ package usb3_adapter_model;
+   localparam int STORE_LAG_CYCLES = 1;  // the store acts on a west word's events this much later than on an east word's
+   localparam int EVENT_CYCLES = 3;      // an LGOOD_n's last word at east_rx to the release of its copy
+   localparam int MERGE_CYCLES = 6;      // a replay taken at the merge point to its first word at east_tx
++  localparam int REPLAY_COUNT_LEAD = 4; // a replay's edge into REPLAYS to its first word at east_tx
+   localparam int FORGET_CYCLES = 100;   // a released copy is still recognised as a replay this long
+   localparam int REPLAY_SLACK = 200;    // scan, a wait behind one DPP and the pipeline
+   localparam int DECISION_LEAD = 80;    // a replay is decided up to this long before it shows on east_tx
+@@ -116,9 +117,13 @@ package usb3_adapter_model;
      static longint other_retry_cycles[2] = '{default: 0};  // cycles in which the other port's retry runs
      static header_copy resend_due[2][$];         // copies still to be resent behind the port's last LRTY
      static int resend_counts[2][$];              // resends due behind each LRTY
@@ -24,7 +32,77 @@ index 5e729e7..bedd19b 100644
  
      // COUNTERS AND FIGURES
      static int unsigned counters[int];
-@@ -830,6 +832,7 @@ package usb3_adapter_model;
++    static longint counted_edges[int][$];   // edge from which each event since the last clear is in its counter
++    static longint cleared_edge[int];       // edge at which the last timed clear took effect
+     static int replays_seen = 0;
+     static int down_replays_seen = 0;
+     static int local_answers_seen = 0;
+@@ -162,8 +167,12 @@ package usb3_adapter_model;
+         resend_counts[p].delete();
+       end
+       counters.delete();
+-      for (int address = REG_DOWN_CRC5; address <= REG_STORE_ERRORS; address += 4)
++      counted_edges.delete();
++      cleared_edge.delete();
++      for (int address = REG_DOWN_CRC5; address <= REG_STORE_ERRORS; address += 4) begin
+         counters[address] = 0;
++        counted_edges[address] = {};
++      end
+     endfunction
+ 
+     static function automatic byte unsigned hopid(bit port);
+@@ -184,15 +193,39 @@ package usb3_adapter_model;
+         REG_HOPID: hopid_setting = value & 32'h7F7F;
+         REG_KEEPALIVE: keepalive = value & 32'hF_FFFF;
+         REG_REPLAY: replay_setting = value & 32'h0FFF_FFFF;
+-        default: if (counters.exists(address)) counters[address] = 0;
++        default:
++          if (counters.exists(address)) begin
++            counters[address] = 0;
++            counted_edges[address].delete();
++          end
+       endcase
+     endfunction
+ 
++    // A clear that took effect at edge cleared keeps the events counted after that edge, and a later event whose
++    // edge is no later than the clear's is lost, since the clear wins in its own cycle.
++    static function automatic void clear_counter(int address, longint cleared);
++      longint kept[$];
++      kept = counted_edges[address].find(item) with (item > cleared);
++      counted_edges[address] = kept;
++      counters[address] = kept.size() < 32'hFFFF ? kept.size() : 32'hFFFF;
++      cleared_edge[address] = cleared;
++      if (trace)
++        $display("model cycle %0d: clear %02h at edge %0d, %0d events kept", cycle, address, cleared, kept.size());
++    endfunction
++
+     static bit trace = 0;
+ 
+-    static function automatic void count(int address);
++    static function automatic void count(int address, longint from_edge = -1);
++      if (from_edge < 0)
++        from_edge = cycle;
++      if (cleared_edge.exists(address) && from_edge <= cleared_edge[address]) begin
++        if (trace)
++          $display("model cycle %0d: count %02h at edge %0d lost to the clear", cycle, address, from_edge);
++        return;
++      end
+       if (trace)
+         $display("model cycle %0d: count %02h", cycle, address);
++      counted_edges[address].push_back(from_edge);
+       if (counters[address] < 32'hFFFF)
+         counters[address]++;
+     endfunction
+@@ -669,7 +702,7 @@ package usb3_adapter_model;
+       c.replays++;
+       replays_seen++;
+       down_replays_seen++;
+-      count(REG_REPLAYS);
++      count(REG_REPLAYS, first_seen - REPLAY_COUNT_LEAD);
+       if (c.uncertain)
+         ;
+       else if (c.released && c.by_lrty && c.lrty_passed)
+@@ -830,6 +863,7 @@ package usb3_adapter_model;
            resend_due[port][0].delivered = 1;
            void'(resend_due[port].pop_front());
            resends_seen++;
@@ -32,7 +110,7 @@ index 5e729e7..bedd19b 100644
            return SEEN_RESEND;
          end
          bench_error($sformatf("west_tx port %0d sent %s where the resend of %s was due", port,
-@@ -958,6 +961,8 @@ package usb3_adapter_model;
+@@ -958,6 +992,8 @@ package usb3_adapter_model;
      // counted, since the host's LGOOD_n is overdue. The adapter stamps it a few cycles later and finds it at its
      // next scan, so an LGOOD_n that arrives in between may still match it there.
      static function automatic void expire_upstream(longint now);
@@ -42,10 +120,78 @@ index 5e729e7..bedd19b 100644
          while (up_list[p].size() > 0 && now >= up_list[p][0].origin + replay_timeout()) begin
            if (trace)
 diff --git a/tb/usb3_adapter_tb.sv b/tb/usb3_adapter_tb.sv
-index c878db8..f8f1514 100644
+index c878db8..96e06d5 100644
 --- a/tb/usb3_adapter_tb.sv
 +++ b/tb/usb3_adapter_tb.sv
-@@ -2336,14 +2336,24 @@ module usb3_adapter_tb;
+@@ -308,6 +308,37 @@ module usb3_adapter_tb;
+       bench_error($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, expected));
+   endtask
+ 
++  // A register is sampled at the third clk edge after ring_clk edge e + 2, where edge e takes the request's last
++  // byte. The edge is given as the rising-edge processes count it.
++  task automatic wait_sample(int ticket, output longint sampled);
++    while (!ring_mailbox::last_byte_cycle.exists(ticket))
++      @(negedge ring_clk);
++    repeat (2) @(posedge ring_clk);
++    repeat (3) @(posedge clk);
++    @(negedge clk);
++    sampled = cycle - 1;
++  endtask
++
++  task automatic wait_response(int ticket, string what, output int unsigned value);
++    while (ring_mailbox::finished < ticket)
++      @(negedge ring_clk);
++    if (ring_mailbox::status[ticket] != STATUS_DONE)
++      bench_error($sformatf("%s ended with status %02h", what, ring_mailbox::status[ticket]));
++    value = ring_mailbox::value[ticket];
++  endtask
++
++  // A write clears a counter in the cycle after the edge that a read samples, so an event that the adapter counts
++  // between that cycle and the response survives the clear.
++  task automatic clear_counter(byte unsigned address);
++    int ticket;
++    int unsigned value;
++    longint sampled;
++    ticket = ring_mailbox::request(RING_WRITE, 1, address, 0);
++    wait_sample(ticket, sampled);
++    wait_response(ticket, $sformatf("ring write of 0 to %02h", address), value);
++    adapter_model::clear_counter(address, sampled + 1);
++  endtask
++
+   // A shorter timer setting reaches the model before the write, since the adapter may act on it first.
+   task automatic configure(byte unsigned address, int unsigned data);
+     if (address == REG_KEEPALIVE) begin
+@@ -343,8 +374,7 @@ module usb3_adapter_tb;
+       expected = adapter_model::counters[address];
+       if ((timed || address < REG_REPLAYS) && value != expected)
+         bench_error($sformatf("%s: counter %02h reads %0d, expected %0d", when, address, value, expected));
+-      ring_write(address, 32'h0);
+-      adapter_model::write_register(address, 0);
++      clear_counter(address);
+     end
+   endtask
+ 
+@@ -1365,8 +1395,7 @@ module usb3_adapter_tb;
+     drain();
+     ring_read(REG_UP_CRC32, value);
+     $display("UP_CRC32 after 8 good DPPs in chunks of other sizes: %0d", value);
+-    ring_write(REG_UP_CRC32, 0);
+-    adapter_model::write_register(REG_UP_CRC32, 0);
++    clear_counter(REG_UP_CRC32);
+     check_counters("DPPs in chunks of other sizes");
+   endtask
+ 
+@@ -1936,8 +1965,7 @@ module usb3_adapter_tb;
+                             offset, errors_after));
+     if (adapter_model::down_list[0].size() != 0)
+       bench_error("copies of port 0 are still held after every acknowledgment");
+-    ring_write(REG_STORE_ERRORS, 0);
+-    adapter_model::write_register(REG_STORE_ERRORS, 0);
++    clear_counter(REG_STORE_ERRORS);
+   endtask
+ 
+   // +phase=NAME runs one group of this test alone.
+@@ -2336,14 +2364,24 @@ module usb3_adapter_tb;
      check_counters("after retries across core resets", 1);
    endtask
  
@@ -71,7 +217,7 @@ index c878db8..f8f1514 100644
        if (u_switch.queued(0) < 10)
          switch_mixed(0);
        if (u_switch.queued(1) < 10)
-@@ -2356,8 +2366,8 @@ module usb3_adapter_tb;
+@@ -2356,8 +2394,8 @@ module usb3_adapter_tb;
      u_west.hit_spacing = '{0, 0};
      u_west.hit_resend_percent = 0;
      retry_drain();
@@ -82,7 +228,7 @@ index c878db8..f8f1514 100644
      if (u_switch.far_resends != far_resends_before)
        bench_error($sformatf("the far end resent %0d header packets while told not to answer",
                              u_switch.far_resends - far_resends_before));
-@@ -2922,6 +2932,9 @@ module usb3_adapter_tb;
+@@ -2922,6 +2960,9 @@ module usb3_adapter_tb;
        seed = 1;
      seed_random(seed);
      traffic = new;
@@ -92,7 +238,7 @@ index c878db8..f8f1514 100644
      void'($value$plusargs("cycle_limit=%d", cycle_limit));
      adapter_model::trace = $test$plusargs("trace");
      $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
-@@ -3192,6 +3205,234 @@ module usb3_adapter_tb;
+@@ -3192,6 +3233,215 @@ module usb3_adapter_tb;
      configure(REG_REPLAY, REPLAY_RESET);
    endtask
  
@@ -129,25 +275,6 @@ index c878db8..f8f1514 100644
 +    @(negedge clk);
 +    requested = cycle;
 +    ticket = ring_mailbox::request(RING_READ, 1, REG_STORE_ERRORS, 0);
-+  endtask
-+
-+  // The register is sampled at the third clk edge after ring_clk edge e + 2, where edge e takes the request's last
-+  // byte. The edge is given as the rising-edge processes count it.
-+  task automatic wait_sample(int ticket, output longint sampled);
-+    while (!ring_mailbox::last_byte_cycle.exists(ticket))
-+      @(negedge ring_clk);
-+    repeat (2) @(posedge ring_clk);
-+    repeat (3) @(posedge clk);
-+    @(negedge clk);
-+    sampled = cycle - 1;
-+  endtask
-+
-+  task automatic wait_response(int ticket, output int unsigned value);
-+    while (ring_mailbox::finished < ticket)
-+      @(negedge ring_clk);
-+    if (ring_mailbox::status[ticket] != STATUS_DONE)
-+      bench_error($sformatf("ring read of STORE_ERRORS ended with status %02h", ring_mailbox::status[ticket]));
-+    value = ring_mailbox::value[ticket];
 +  endtask
 +
 +  function automatic header_copy newest_up_copy();
@@ -192,7 +319,7 @@ index c878db8..f8f1514 100644
 +        u_west.ack_headers = 1;
 +      end
 +    join
-+    wait_response(ticket, value);
++    wait_response(ticket, "ring read of STORE_ERRORS", value);
 +    drain();
 +    u_west.ack_headers = 0;
 +    if (copy == null) begin
@@ -261,7 +388,7 @@ index c878db8..f8f1514 100644
 +    while (cycle < (due > stall_end ? due : stall_end) + STALL_SETTLE)
 +      @(negedge clk);
 +    if (timed)
-+      wait_response(ticket, value);
++      wait_response(ticket, "ring read of STORE_ERRORS", value);
 +    resent = adapter_model::resends_seen > resends ? adapter_model::last_resend_cycle : -1;
 +    if (!copy.released && adapter_model::up_list[0][0] != copy)
 +      bench_error($sformatf("%s: hsn %0d is not the oldest copy", what, copy.hsn));
@@ -327,7 +454,7 @@ index c878db8..f8f1514 100644
    task automatic retry_finish();
      u_west.receiver = 0;
      u_switch.track_headers = 0;
-@@ -3225,6 +3466,8 @@ module usb3_adapter_tb;
+@@ -3225,6 +3475,8 @@ module usb3_adapter_tb;
      retry_finish();
      test_retry_overdue();
      retry_finish();
@@ -336,7 +463,7 @@ index c878db8..f8f1514 100644
      test_retry_latency();
      retry_figures(1);
    endtask
-@@ -3243,6 +3486,7 @@ module usb3_adapter_tb;
+@@ -3243,6 +3495,7 @@ module usb3_adapter_tb;
          "retry_crossed": test_retry_crossed();
          "retry_cases": test_retry_cases();
          "retry_overdue": test_retry_overdue();
