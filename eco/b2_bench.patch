@@ -120,7 +120,7 @@ index 5e729e7..95241fd 100644
          while (up_list[p].size() > 0 && now >= up_list[p][0].origin + replay_timeout()) begin
            if (trace)
 diff --git a/tb/usb3_adapter_tb.sv b/tb/usb3_adapter_tb.sv
-index c878db8..96e06d5 100644
+index c878db8..74907ae 100644
 --- a/tb/usb3_adapter_tb.sv
 +++ b/tb/usb3_adapter_tb.sv
 @@ -308,6 +308,37 @@ module usb3_adapter_tb;
@@ -238,7 +238,7 @@ index c878db8..96e06d5 100644
      void'($value$plusargs("cycle_limit=%d", cycle_limit));
      adapter_model::trace = $test$plusargs("trace");
      $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
-@@ -3192,6 +3233,215 @@ module usb3_adapter_tb;
+@@ -3192,6 +3233,220 @@ module usb3_adapter_tb;
      configure(REG_REPLAY, REPLAY_RESET);
    endtask
  
@@ -264,6 +264,7 @@ index c878db8..96e06d5 100644
 +  int stall_reads = 0;
 +  int stall_held = 0;
 +  int stall_released = 0;
++  int stall_resent_after_release = 0;
 +
 +  // A read requested on an even ring edge, with the ring idle, reaches its sample a fixed number of cycles later.
 +  task automatic request_store_errors(output int ticket, output longint requested);
@@ -407,9 +408,11 @@ index c878db8..96e06d5 100644
 +    if (value != counted && value != counted + 1)
 +      bench_error($sformatf("%s: STORE_ERRORS read %0d at cycle %0d, expected %0d or %0d", what, value, sampled,
 +                            counted, counted + 1));
-+    else if (value == counted + 1 && resent > sampled)
++    else if (value == counted + 1 && resent > sampled) begin
++      stall_resent_after_release++;
 +      bench_error($sformatf("%s: hsn %0d resent at cycle %0d after STORE_ERRORS counted its release at cycle %0d",
 +                            what, copy.hsn, resent, sampled));
++    end
 +    else if (value == counted && sampled >= due + STALL_HELD_FROM && resent <= sampled)
 +      bench_error($sformatf("%s: copy of hsn %0d held at cycle %0d, %0d past its timeout, and not resent after it",
 +                            what, copy.hsn, sampled, sampled - due));
@@ -445,6 +448,8 @@ index c878db8..96e06d5 100644
 +             stall_timeout, stall_reads);
 +    $display("counterexample 20: %0d resends held past their timeout, %0d copies released before their resend",
 +             stall_held, stall_released);
++    $display("FIGURE stall_cases %0d", stall_cases);
++    $display("FIGURE stall_resent_after_release %0d", stall_resent_after_release);
 +    if (stall_held == 0 || stall_released == 0)
 +      bench_error("the stalls did not reach both a resend held past its timeout and a copy released before it");
 +    configure(REG_REPLAY, REPLAY_RESET);
@@ -454,7 +459,7 @@ index c878db8..96e06d5 100644
    task automatic retry_finish();
      u_west.receiver = 0;
      u_switch.track_headers = 0;
-@@ -3225,6 +3475,8 @@ module usb3_adapter_tb;
+@@ -3225,6 +3480,8 @@ module usb3_adapter_tb;
      retry_finish();
      test_retry_overdue();
      retry_finish();
@@ -463,7 +468,7 @@ index c878db8..96e06d5 100644
      test_retry_latency();
      retry_figures(1);
    endtask
-@@ -3243,6 +3495,7 @@ module usb3_adapter_tb;
+@@ -3243,6 +3500,7 @@ module usb3_adapter_tb;
          "retry_crossed": test_retry_crossed();
          "retry_cases": test_retry_cases();
          "retry_overdue": test_retry_overdue();

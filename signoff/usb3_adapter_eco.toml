@@ -104,9 +104,18 @@ min = 177.38
 max = 177.40
 
 # ECO TARGETS
-# Recorded with each run. Their bounds, and the goal on the new test's figure, come with the patch that they judge.
+# The cell counts are recorded with each run, and their bounds come with the layout that they judge.
 [[goal]]
 figure = "cells_added"
 
 [[goal]]
 figure = "cells_removed"
+
+# The stall sweep of test=retry must run every case and resend no copy after a read has counted its release.
+[[goal]]
+figure = "bench_stall_cases"
+min = 578
+
+[[goal]]
+figure = "bench_stall_resent_after_release"
+max = 0
