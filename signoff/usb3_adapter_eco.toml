@@ -104,12 +104,14 @@ min = 177.38
 max = 177.40
 
 # ECO TARGETS
-# The cell counts are recorded with each run, and their bounds come with the layout that they judge.
+# The B2 patch adds 63 cells and removes 3 on release 1.1's layout; the bounds leave room for its repair.
 [[goal]]
 figure = "cells_added"
+max = 100
 
 [[goal]]
 figure = "cells_removed"
+max = 10
 
 # The stall sweep of test=retry must run every case and resend no copy after a read has counted its release.
 [[goal]]
