@@ -29,9 +29,9 @@
  The seconds are those that ``make bench`` printed for the bench of commit ``1117370`` on the RTL of ``38b8e06``, on a
  loaded machine. The twelve runs took 17.3 s together, under sign-off's 40, plus about five minutes to build with four
 -threads under that load.
-+threads under that load. With the stall group of review row B2 (bench patch of commit ``0c8b0ca``) on the RTL
-+patched for it (commit ``e40937d``), the twelve runs took 30.0 s together and ``test=retry`` 8.8 s of them, at a load
-+average of about 21 on 15 cores.
++threads under that load. With the stall group of review row B2 (bench patch of commit ``e77b198``) on the RTL
++patched for it (commit ``e40937d``), the twelve runs took 31.2 s together and ``test=retry`` 8.9 s of them, at a load
++average of about 18 on 15 cores.
  
  Each class of check was seen to fail on an injected fault in a behavioural model of the adapter used while the RTL
  was written: a flipped data bit, a word without a credit, a missing ``sof``, ``keep`` with a gap, a nonzero pad, a
@@ -47,20 +47,32 @@
  
  Mutants
  -------
+@@ -906,8 +910,8 @@
+        far end starts 40 cycles after the reset, and both ports' traffic is then delivered in full.
+      - reset, first cycle after reset
+    * - ``test=retry_no_far_answer``
+-     - The far end ignores the forwarded LBAD. Damage on both ports and on 5% of resends. The host recovers from the
+-       adapter's retry alone.
++     - The far end ignores the forwarded LBAD. Damage on both ports and on 5% of resends, for 6,000 cycles and then
++       until each port has had five LBADs, within 30,000 cycles. The host recovers from the adapter's retry alone.
+      - far end silent
+    * - ``test=retry_crc16``
+      - A header packet with a bad CRC-16 from east on each port, alone, behind a damaged packet with the LBAD 30
 @@ -933,14 +937,20 @@
         once), an LBAD swept over 25 offsets around the pass of HSN 1, a damaged first resend, and the other port's
         captures during four resends over 16 offsets.
       - counterexamples 13, 14, 16, 17 and 19
+-
+-``test=retry`` runs the nine one after the other and prints their figures once at its end. It is the retry's run
+-in sign-off's list, and the nine runs alone are in ``BENCH_EXTRA``. Each run prints the figures below with those of
+-the other runs.
 +   * - ``test=retry_stall``
 +     - A lone header packet of port 0 and the host's LBAD, then ``west_tx_ready`` low from 4 to 20 cycles after the
 +       LBAD is taken, for every length until the stall ends 20 cycles past the copy's ``REPLAY_TIMEOUT``. A read of
 +       ``STORE_ERRORS`` at the stall's end shows whether the copy has been released, and a released copy must not be
 +       resent after it.
 +     - counterexample 20
- 
--``test=retry`` runs the nine one after the other and prints their figures once at its end. It is the retry's run
--in sign-off's list, and the nine runs alone are in ``BENCH_EXTRA``. Each run prints the figures below with those of
--the other runs.
++
 +``test=retry`` runs the ten above and ``test=retry_overdue`` one after the other and prints their figures once at its
 +end. It is the retry's run in sign-off's list, and the eleven runs alone are in ``BENCH_EXTRA``. Each run prints the
 +figures below with those of the other runs.
@@ -73,7 +85,18 @@
  
  .. list-table::
     :header-rows: 1
-@@ -1011,11 +1021,67 @@
+@@ -958,6 +968,10 @@
+      - header packets that the far end resent
+    * - ``other_port_words_per_cycle_N``
+      - words of the other port on ``west_tx`` per cycle while the retries of port N ran
++   * - ``stall_cases``
++     - cases of the stall sweep in ``test=retry_stall``
++   * - ``stall_resent_after_release``
++     - cases of that sweep in which a copy was resent after a read of ``STORE_ERRORS`` had counted its release
+ 
+ The local retry changes what some earlier runs expect:
+ 
+@@ -1011,17 +1025,91 @@
  Not covered by these runs:
  
  - An LRTY or resends that wait during a low-power hold, and a retry that meets a copy's timeout other than in
@@ -125,15 +148,29 @@
 +  lengths on a copy whose first guess was 3 cycles off and whose correction had its sign inverted (``a stall from 4
 +  for 25 cycles was not reached``).
 +
-+``test=retry`` on the patched RTL still fails in two earlier groups, with the bench of the release as well as with
-+this patch, so the stall group does not cause them. Both come from timing that the patch changes.
++With the bench patch of ``0c8b0ca``, ``test=retry`` on the patched RTL failed in two earlier groups, and so did the
++bench of the release. Both failures came from timing that the RTL patch changes, and the bench patch of ``e77b198``
++mends them without lowering either check.
 +
 +- ``ERROR cycle 72756: retries without the far end: only 4 LBAD on port 0``. The group's random damage gave 4 LBADs
-+  on port 0 in its 6,000 cycles, where the check asks for 5.
++  on port 0 in its 6,000 cycles, where the check asks for 5. The traffic now goes on until each port has had five,
++  within 30,000 cycles. With the bound set back to 6,000 cycles in a scratch copy, the same line came back.
 +- ``ERROR cycle 137467: a bad CRC-5 behind a damaged packet: counter 44 reads 2, expected 1``. Downstream copies left
-+  by ``test=retry_no_far_answer`` are replayed about 60,000 cycles later, during ``test=retry_crc16``. On the patched
-+  RTL the first of them falls inside a counter check, after the adapter's clear of ``REPLAYS`` and before the model's,
-+  so the next check finds one more than the model.
++  by ``test=retry_no_far_answer`` are replayed about 60,000 cycles later, during ``test=retry_crc16``. The first of
++  them fell inside a counter check, after the adapter's clear of ``REPLAYS`` and before the model's, which came only
++  with the write's response. The model now clears a counter at the edge that the readings below give, keeps the
++  events counted after it and drops those counted at or before it that it learns of later. With the group's old
++  length, so that the replay fell as before, the counts agreed. With the model's clear moved back to the response,
++  the same line came back.
++
++With both changes every run of ``make bench`` passed on the patched RTL, in Verilator and in the simulator. The
++simulator printed the same lines apart from the spacing of ``bad CRC-5`` and the cycle count of
++``test=down_partial_words`` (44,120 against 44,207), which differs on the release's bench and RTL as well.
++``test=retry`` printed ``FIGURE stall_cases 578`` and ``FIGURE stall_resent_after_release 0``, and the ECO's
++sign-off configuration holds these figures to at least 578 and to 0. On the RTL of the release the same bench prints
++117 late resends. On a copy of that configuration without the layout's include, the sign-off command's ``design`` and
++``bench`` checks passed, and its ``goals`` check passed both figures. The layout's goals had no figures, since no ECO
++layout was built, and no other check was run.
 +
 +Not covered by the group: a resend that the merge takes in the cycle its copy is released, which the interface note
 +lets go (the copy falls due 13 or more cycles after a resend is offered during a stall), port 1, a second LBAD, a
@@ -142,3 +179,13 @@
  Readings of the specification
  -----------------------------
  
+ Where the interface note leaves a choice, the bench takes the reading below.
+ 
+ - A ring request arrives with its last byte. It is pending from then until its response.
++- A write clears a counter in the cycle after the edge that a read of it samples, so an event counted at that edge is
++  read and then cleared.
++- A replay is in ``REPLAYS`` from 4 edges before its first word at ``east_tx``, which is the RTL's measured pipeline
++  with credits at hand. The note gives no edge for it.
+ - The core's report of a reset that has ended lasts at most five ring cycles, where the note gives about three.
+ - A write that ends with status 0x04 may echo its data or carry zero, since the note asks for both.
+ - The hold of a port ends when the word holding the host's LAU or LXU is taken.
