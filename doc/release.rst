@@ -1,5 +1,59 @@
+Releases
+========
+
+Each release is named by its commit, whose ``make signoff`` from a clean checkout gives its figures. The views of a
+release are built by ``make handoff`` from that commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``c94f40f``. Its figures are those of run r014, the ``make signoff`` of that commit from a
+clean checkout with an empty build folder (``runs/r014_release_1_1.rst``). Its ``signoff run`` gives SIGNOFF PASS on
+27 checks, and ``make own-signoff`` passes 7 of 7. ``signoff run signoff/usb3_adapter.toml --release`` on the same
+build, from the project folder, gives SIGNOFF PASS on 29 checks, the lock and the record of ``runs/signoff.csv``
+among them. The block is still not signed off, because ``make mutant-proofs`` leaves the proof for one mutant
+survivor undecided. The views are built by ``make handoff`` from that commit on run r014's build, and
+``make handoff-readback`` reads them back (``runs/r014_handoff_readback.rst``).
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- SRAM clock leads. The tree stage feeds an SRAM's clock buffer up to four levels above its leaf, where two were too
+  few for three downstream SRAMs in release 1.0. The ECO stage measures the leads again on its extraction of the
+  routed layout and chooses the feed and buffer size again for any SRAM less than 3 ps inside the window, then routes
+  the touched nets again. All 20 SRAMs lead their flops by 18.3 to 36.3 ps at SS (15 to 45 ps asked).
+- ``STORE_ERRORS`` counts every event. Release 1.0 passed two events a cycle and let the rest wait in a count that
+  clipped at 15, so a long run of errors lost events. The count now takes all of a cycle's events (up to 10) a cycle
+  later, and a proof shows that none is lost. The interface note gives the highest rate the ports allow (4 a cycle
+  sustained) and when each event is in the count.
+- Tests and proofs. The retry-order check also runs each pair one idle cycle later, which catches the mutant of the
+  local retry's ``last_started`` as the mutant check draws it. Proofs show that the three array reads that synthesis
+  warns of stay inside their arrays (``make array-proofs``).
+- The own scan chain walk follows clock inverters, which timing repair can put on a chain.
+
+Figures
+~~~~~~~
+
+The README's table gives every target against run r014. In short: setup +23.4 ps at SS in ``func``, hold +9.4 ps at
+FF, ``clk`` port skew 14.0 ps at SS in ``func`` (at most 40), latency 10 cycles down and 11 up, 160.0 Gbps each way at
+the east edge, IR drop 1.64% on ``VDD``, 1.57% on ``VSS`` and 0.16% on ``VDD_SENSOR``, 181.9 mW at SS (152.9 mW of it
+in the SRAMs and the sensor, an estimate), 0 DRC markers judged, LVS 7 of 7, 55,253 synthesized cells, 10.0% SLVT,
+utilization 53.86% at placement (53 +- 1), and a die of 266.274 x 177.39 um.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAMs' and the sensor's timing views are typical only, so every path through them is an estimate with
+  sign-off's 10% derate, and the ``ir`` check's SRAM power is pessimistic, as in release 1.0.
+- Sign-off's DRC deck runs on 98 of the die's 486 windows.
+- A stall of ``west_tx`` that begins after a resend read has issued and outlasts the copy's ``REPLAY_TIMEOUT`` can
+  still send a copy that was released at its timeout (review row B2). The interface note asks for a
+  ``REPLAY_TIMEOUT`` well above the host's acknowledgment time with a retry included.
+- Utilization at placement is 53.86% against at most 54%, so the frozen outline has 0.14 points left.
+- The protocol models leave out what the plan's protocol model section lists.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``usb3_adapter`` is tag ``v1.0`` on commit ``a286fd2``. Its views are built by ``make handoff`` from
 that commit's clean checkout, and its figures are those of run r012, the ``make signoff`` of the same commit with an
@@ -9,7 +63,7 @@ the clock report finds three SRAMs whose clock leads their flops by less than th
 not signed off, and the release goes out from that run's routed layout with its misses stated.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +88,7 @@ scan chains. ``make handoff-readback`` reads the views back (run ``r011``'s read
 ``runs/r012_closing_run.rst``).
 
 Figures
--------
+~~~~~~~
 
 The README's table gives every target against run r012. In short: setup +12.4 ps at SS in ``func``, hold +11.6 ps at
 FF, latency 10 cycles down and 11 up, 160.0 Gbps each way at the east edge, IR drop 1.64% on ``VDD``, 1.57% on
@@ -42,7 +96,7 @@ FF, latency 10 cycles down and 11 up, 160.0 Gbps each way at the east edge, IR d
 0 DRC markers judged, LVS 7 of 7, 56,453 synthesized cells, 10.0% SLVT, and a die of 266.274 x 177.39 um.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAMs' and the sensor's timing views are typical only. Every path through them is an estimate, with sign-off's
   10% derate, and the SRAMs' power for IR is the specification's figure on top of their Liberty's, which counts
@@ -60,7 +114,7 @@ Known limitations
   picoseconds (the SS view of run r011's layout gives ``clk`` a minimum period of 799.06 ps).
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` lists them with their figures, and the README's open items explain them: the SRAM clock lead
 of three downstream SRAMs, the undecided proof of one mutant and the survivors without a port test, the stall

@@ -173,3 +173,13 @@ What was not checked
 - Power activity comes from a run without cell delays, so glitch power is left out.
 - The lock check is not applicable in a checkout outside the project folder, where these runs ran. The release
   bars were run from the project folder.
+
+Release bars
+------------
+
+``signoff run signoff/usb3_adapter.toml --release`` on r014's build, from the project folder::
+
+    SIGNOFF PASS usb3_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two checks beyond the 27 of ``make signoff`` are the lock, which compares the limits with the specification's,
+and the record, whose 34 figures lie within 2% of ``runs/signoff.csv`` from r014.
