@@ -82,15 +82,15 @@ $(EQUIVALENCE_RESULT): $(EQUIVALENCE_HASH)
 	grep -m1 'Verdict: EQUIVALENT' $(EQUIVALENCE_DIR)/run.log > $@
 
 # HAND-OFF VIEWS
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib &: $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) flow/views.tcl
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib &: $(HANDOFF_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) flow/views.tcl
 	mkdir -p $(HANDOFF_DIR) $(VIEW_WORK_DIR)
 	VIEW_CORNER=slow $(LAYPNR_RUN) -log $(VIEW_WORK_DIR)/views_slow.log flow/views.tcl
 
-$(HANDOFF_DIR)/$(TOP)_fast.lib: $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) flow/views.tcl
+$(HANDOFF_DIR)/$(TOP)_fast.lib: $(HANDOFF_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) flow/views.tcl
 	mkdir -p $(HANDOFF_DIR) $(VIEW_WORK_DIR)
 	VIEW_CORNER=fast $(LAYPNR_RUN) -log $(VIEW_WORK_DIR)/views_fast.log flow/views.tcl
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_DEF) $(FINAL_SPEF) flow/views.tcl
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_DEF) $(HANDOFF_SPEF) flow/views.tcl
 	mkdir -p $(HANDOFF_DIR) $(VIEW_WORK_DIR)
 	VIEW_MODE=$* $(LAYPNR_RUN) -log $(VIEW_WORK_DIR)/views_$*.log flow/views.tcl
 
