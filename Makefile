@@ -33,6 +33,10 @@ FINAL_GDS := $(PNR_DIR)/final.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
 HANDOFF_SDC := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+HANDOFF_DEF = $(FINAL_DEF)
+HANDOFF_NETLIST = $(FINAL_NETLIST)
+HANDOFF_SPEF = $(FINAL_SPEF)
+HANDOFF_GDS = $(FINAL_GDS)
 VIEW_WORK_DIR := $(BUILD)/views
 export HANDOFF_DIR VIEW_WORK_DIR
 
@@ -190,10 +194,10 @@ gds: $(FINAL_GDS)
 # The block's abstract, a timing view for each corner and one SDC a mode, beside the GDS, netlist, parasitics and the
 # sensor's views. A hand-off SDC is written by the timer and must stand alone, so a source line in it fails the target.
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
-	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(TOP).spef
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP).v
+	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(TOP).spef
 	cp $(SENSOR_VIEWS) rtl/thermal_sensor.sv $(HANDOFF_DIR)/
 	! grep -n '^\s*source\b' $(HANDOFF_SDC)
 	ls -l $(HANDOFF_DIR)
@@ -211,7 +215,7 @@ handoff-readback: $(READBACK_BLOCK) $(READBACK_WRAPPER)
 	  | tee $(VIEW_WORK_DIR)/readback_pins.log
 	grep -h '^READBACK' $(READBACK_BLOCK) $(READBACK_WRAPPER) | tee $(VIEW_WORK_DIR)/readback.txt
 
-READBACK_INPUTS := $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(FINAL_NETLIST) $(FINAL_SPEF)
+READBACK_INPUTS = $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
 
 $(VIEW_WORK_DIR)/readback_%.log: flow/readback_block.tcl $(READBACK_INPUTS) | handoff
 	READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -231,6 +235,19 @@ handoff-readback-fault: $(VIEW_WORK_DIR)/readback_wrapper_slow.log
 	  doc/pins.rst > $(VIEW_WORK_DIR)/readback_pins_fault.log || status=$$?; \
 	grep 'differ west_tx_be\[0\]' $(VIEW_WORK_DIR)/readback_pins_fault.log; tail -1 $(VIEW_WORK_DIR)/readback_pins_fault.log; \
 	test $$status -eq 1 && grep -q 'differ west_tx_be\[0\]' $(VIEW_WORK_DIR)/readback_pins_fault.log && echo "fault seen as planted"
+
+# HAND-OFF OF THE ECO
+# The same views of the functional ECO's layout, written and read back under build/eco.
+ECO_HANDOFF_ARGS = HANDOFF_DIR=$(ECO_DIR)/handoff VIEW_WORK_DIR=$(ECO_DIR)/views VIEW_LAYOUT_DIR=$(ECO_PNR_DIR) \
+  HANDOFF_DEF=$(ECO_FINAL_DEF) HANDOFF_NETLIST=$(ECO_FINAL_NETLIST) HANDOFF_SPEF=$(ECO_FINAL_SPEF) \
+  HANDOFF_GDS=$(ECO_FINAL_GDS)
+
+.PHONY: handoff-eco handoff-readback-eco
+handoff-eco: eco-layout
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_ARGS)
+
+handoff-readback-eco: handoff-eco
+	$(MAKE) --no-print-directory handoff-readback $(ECO_HANDOFF_ARGS)
 
 # GDS
 # The cells' layouts are merged into the routed DEF by KLayout. The SRAMs and the sensor stay black boxes.

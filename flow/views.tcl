@@ -5,6 +5,7 @@ set corner [setting VIEW_CORNER slow]
 set code [dict get {slow SS fast FF} $corner]
 set handoff_dir [setting HANDOFF_DIR build/handoff]
 set work_dir [setting VIEW_WORK_DIR build/views]
+set layout_dir [setting VIEW_LAYOUT_DIR $pnr_dir]
 file mkdir $handoff_dir $work_dir
 
 # READ
@@ -19,7 +20,7 @@ foreach cell $macro_cells {
   read_liberty $lib_dir/$cell.lib
 }
 read_liberty $views_dir/thermal_sensor.lib
-read_db $pnr_dir/final.odb
+read_db $layout_dir/final.odb
 set ::clock_tree_built 1
 
 # MODE CONSTRAINTS
@@ -28,7 +29,7 @@ set ::clock_tree_built 1
 # constraints source. The parasitics go in first, since that register is chosen by its extracted arrival.
 set mode [setting VIEW_MODE ""]
 if {$mode ne ""} {
-  read_spef $pnr_dir/final.spef
+  read_spef $layout_dir/final.spef
   read_sdc constraints/$mode.sdc
   set mode_sdc $handoff_dir/${design}_$mode.sdc
   write_sdc -digits 3 $mode_sdc
@@ -89,7 +90,7 @@ set copy [open $view_sdc w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $copy
 read_sdc $view_sdc
-read_spef $pnr_dir/final.spef
+read_spef $layout_dir/final.spef
 
 # VIEWS
 set liberty_file $handoff_dir/${design}_$corner.lib
