@@ -2,7 +2,7 @@ FORMAL_DIR := $(BUILD)/formal
 FORMAL_BOXES := tests/formal/kit_boxes.sv tests/formal/clock_gate_box.sv
 
 .PHONY: mutant-proofs formal-store-errors formal-up-buffer formal-s1-gate
-mutant-proofs: formal-store-errors formal-up-buffer formal-s1-gate
+mutant-proofs: formal-store-errors formal-up-buffer formal-s1-gate formal-hp-position
 
 # RUN AND JUDGE
 # Each run must end with the status it is listed with. A proof passes only as PASS, and a run on a planted fault only
@@ -97,6 +97,29 @@ formal-s1-gate:
 	@$(call run_sby,s1_gate,s1_gate_pair,unmutated,PASS)
 	@$(call run_sby,s1_gate,s1_gate_pair,reset_fault,FAIL,[a-z_]+_same)
 	@$(call run_sby,s1_gate,s1_gate_pair,proof,PASS)
+
+# UP DELINEATOR HEADER POSITION, MUTANT 91
+# The delineator and its mutated copy are matched by name, and every wire of the copy that the mutant cannot change
+# is asserted equal to the original's. The wires that it can change are listed in hp_position_differs.txt, and the
+# harness compares them where they are read. The planted fault is position 1 missing its load for a header in lane 1.
+HP_POSITION_DIR := $(FORMAL_DIR)/hp_position
+HP_POSITION_FILES := $(addprefix tests/formal/,hp_position_pair.sby hp_position_pair.sv hp_position_differs.txt \
+  equiv_assert.v)
+HP_POSITION_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tests/formal/kit_boxes.sv
+
+.PHONY: formal-hp-position
+formal-hp-position:
+	mkdir -p $(HP_POSITION_DIR)
+	cp $(HP_POSITION_FILES) $(HP_POSITION_DIR)/
+	$(call patched_copy,hp_position,up_delineator.sv,mutant_91_hp_position_load,up_delineator_mutant)
+	$(call patched_copy,hp_position,up_delineator.sv,up_delineator_position_missed_load,up_delineator_mutant)
+	@$(call file_list,hp_position/proof.f,$(RTL) $(HP_POSITION_MODELS) \
+	  $(HP_POSITION_DIR)/mutant_91_hp_position_load.sv)
+	@$(call file_list,hp_position/missed_load.f,$(RTL) $(HP_POSITION_MODELS) \
+	  $(HP_POSITION_DIR)/up_delineator_position_missed_load.sv)
+	@$(call run_sby,hp_position,hp_position_pair,proof,PASS)
+	@$(call run_sby,hp_position,hp_position_pair,reach,PASS,position_one_read)
+	@$(call run_sby,hp_position,hp_position_pair,missed_load,FAIL,position_one_same)
 
 # ARRAY READS
 # Synthesis warns that three reads can pass the end of their arrays. Each unit runs alone with its inputs free, from
