@@ -592,12 +592,41 @@ traffic keeps the count near 1024, where the inversions cancel in pairs. The pha
 adapter stops, from above 512. A mutant that stops there at a count of 0 holds the true count, and then one grant
 while words wait takes it from 1 to 512 instead of 0, so it sends 512 words without credit.
 
-Mutant 91 changes when the register of header position 1 loads, not which lane it loads, since the lane select in
-the check's netlist uses the condition without the mutant. The register is read only while the word that ends a
-header packet is decoded, which is the next valid word after the packet's header, and only when that header was in
-lane 0 or 1. In the header's word the register loads position 1 in both designs. The mutant's extra loads fall in
-other words and are overwritten by the next such header word before they are read, so no output changes. This is
-our argument, not a proof. The check's own proof was undecided within its minute.
+Mutant 91 changes when the register of header position 1 loads, not which lane it loads, since the lane select in the
+check's netlist uses the condition without the mutant. In the mutant the register loads on every decoded word
+(``tests/cases/mutant_91_hp_position_load.patch``). We proved that the up delineator and its mutated copy, on the same
+inputs from a start of zeros, agree at every output in every cycle, except ``up_hp_payload`` and ``up_hp_good``, which
+agree in every cycle in which ``up_hp_valid`` is high. These two do differ without their valid. The reset and
+``scan_en`` also open the clock gates of the header register and of these outputs, so two such cycles pass on a packet
+whose position 1 is the mutant's extra load. Bounded runs by hand that compare ``up_hp_payload`` in every cycle fail
+at step 9, through ``scan_en`` and, with ``scan_en`` held at 0, through two cycles of reset. In the adapter only the
+upstream header store reads the two outputs, and only through ``capture_wanted``, which needs ``hp_valid``: the HSN
+window check, the queue entry and the SRAM write of a capture. The SRAM's data pins also follow the payload while it
+does not write, which the macro ignores. So no port of the adapter changes.
+
+``make formal-hp-position`` builds the pair with Yosys's ``equiv_make``, which matches the copies' wires by name.
+Every matched wire of the copy is asserted equal to the original's, and the copy's own logic reads the original's
+value. The two models agree up to the first cycle in which a matched pair differs, and the proof shows that there is
+no such cycle, so the proof holds for the plain pair. The common logic of the copies then merges, and the solver
+compares only what the mutant can change. These are the 17 wires of ``tests/formal/hp_position_differs.txt``, the
+fan-out of position 1's load enable up to the next registers that always agree (``advance`` and
+``up_crc16_errors``). The harness ``tests/formal/hp_position_pair.sv`` compares them where they are read:
+
+- position 1's registers, while the word after a header in lane 0 or 1 is awaited (``filter_lanes[0]`` or
+  ``filter_lanes[1]``),
+- the assembled packets, while a packet is checked (``filter_check``),
+- the header register and its CRC-16 flag, in the cycle after a check (``hp_checked``),
+- ``up_hp_payload`` and ``up_hp_good``, while ``up_hp_valid`` is high.
+
+While a packet is checked, the copy takes the original's CRC-16 result. Its own result is the same function of its
+assembled packet, from lines that the patch leaves alone, and the assembled packets agree in those cycles. Without
+these two steps the solver stopped at step 7, the first in which a packet can be checked. In a first run with both
+copies in full the base case stayed there until its 30-minute limit, and with the wires merged a bounded run of the
+header register check alone stayed there for a minute before we stopped it. A cover run reaches a packet with a good
+CRC-16 and its header in lane 0 or 1, checked after the copy's register has loaded a word that the original's did not.
+A copy in which position 1 misses its load for a header in lane 1
+(``tests/cases/up_delineator_position_missed_load.patch``) fails on ``position_one_same``. The check's own proof was
+undecided within its minute.
 
 Proofs
 ~~~~~~
@@ -641,6 +670,22 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
      - k-induction
      - fails at step 1, as it must
      - 1 s
+   * - mutant 91
+     - the up delineator beside its mutated copy, every output, the header packet's payload and good flag under its
+       valid
+     - k-induction
+     - proved
+     - 7 s
+   * - mutant 91
+     - a good packet from lane 0 or 1 read after an extra load of the copy's position 1
+     - cover, 24 steps
+     - reached at step 7
+     - 7 s
+   * - mutant 91
+     - the delineator beside a copy in which position 1 misses its load for a header in lane 1 (planted)
+     - k-induction
+     - fails at step 5, as it must
+     - 6 s
    * - mutant 98
      - the delineator beside its mutated copy, every output bit
      - bounded, 12 steps
@@ -662,9 +707,11 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
      - undecided, time-out
      - 30 min
 
-The times are from ``make mutant-proofs`` at commit ``a4d1f59``, with other jobs on the machine, and those of the
-store error rows from ``make formal-store-errors`` at commit ``9f8dbd0``. A step is a cycle
-except in the runs of mutant 98, where both clocks are inputs and a core cycle takes at least two steps.
+The times are from ``make mutant-proofs`` at commit ``a4d1f59``, with other jobs on the machine, those of the
+store error rows from ``make formal-store-errors`` at commit ``9f8dbd0``, and those of the mutant 91 rows from
+``make formal-hp-position`` at commit ``ef23c59``. A step is a cycle
+except in the runs of mutant 98, where both clocks are inputs and a core cycle takes at least two steps, and in those
+of mutant 91, where the clock changes in every step and a cycle takes two.
 
 The proof of mutant 98 is the one run that fails, so the target fails. ABC's pdr stopped at its 30 minute limit in
 frame 3, and a run by hand with a 40 minute limit reached frame 18 without a result. ABC's ``dprove`` on the model
@@ -677,19 +724,24 @@ The harnesses simplify the design as follows. Each simplification either allows 
 which keeps a proof sound, or is named here.
 
 - The runs of mutant 25 and of the delineator alone hold ``scan_en`` at 0. The store error proof leaves it free, and
-  the adapter pair leaves the scan inputs free, the same in both copies.
+  the adapter pair leaves the scan inputs free, the same in both copies. The pair of mutant 91 leaves ``scan_en``
+  and ``east_rx_allowed`` free, the same in both copies.
 - Kit memories and the sensor are empty boxes whose outputs are free. In the runs of mutant 98 each box of the
   mutated copy takes the original's outputs and checks that its own pins agree while the macro is enabled.
 - In the store error proof and the runs of mutant 25 every flop behind a clock gate is cut to a free value. In the runs of mutant 98
   the gates are the project's model of the kit cell, a latch open while the clock is low, and Yosys turns every
-  clock and latch into logic of one global clock (``multiclock on``).
+  clock and latch into logic of one global clock (``multiclock on``). The runs of mutant 91 use the same model, with
+  the clock changing in every step.
 - The regenerator's error flags are cut. Any set of the ten is allowed in any cycle, including sets that the header
   stores never raise, so the proof covers the count from the flags to the register and not the raising of the
   flags. The counter is the ring node's own module, driven by the regenerator, with a free clear.
 - The reader of the upstream buffer is any reader that reads only while the buffer is not empty. The RTL's own
   assertion ``read_when_empty`` checks the decapsulator for that in simulation.
 - The store error proof and the runs of mutant 25 start from any state with the reset high in the first cycle. The runs of mutant 98
-  start from zeros, as the mutant check does, and a read past the end of a small memory reads 0 in both copies.
+  start from zeros, as the mutant check does, and a read past the end of a small memory reads 0 in both copies. The
+  runs of mutant 91 also start from zeros, with the reset free.
+- In the runs of mutant 91 the copy reads the original's value of every wire that the proof shows equal, and the
+  original's CRC-16 result while a packet is checked, as described above.
 
 Array reads
 -----------
