@@ -119,8 +119,8 @@ module hp_position_pair (
   );
 
   // The copy takes the original's CRC-16 result while a packet is checked, when the assembled packets are shown
-  // to agree below. The result is the same function of the packet in both copies, and the solver cannot match
-  // two CRC trees whose inputs agree only under a condition.
+  // to agree below. The script proves the result the same function of the packet in both copies, and the solver
+  // cannot match two CRC trees whose inputs agree only under a condition.
   assign hp_crc_good_gate_read = filter_check ? hp_crc_good_gold : hp_crc_good_gate;
 
   // OUTPUTS IN EVERY STEP
