@@ -618,13 +618,16 @@ fan-out of position 1's load enable up to the next registers that always agree (
 - the header register and its CRC-16 flag, in the cycle after a check (``hp_checked``),
 - ``up_hp_payload`` and ``up_hp_good``, while ``up_hp_valid`` is high.
 
-While a packet is checked, the copy takes the original's CRC-16 result. Its own result is the same function of its
-assembled packet, from lines that the patch leaves alone, and the assembled packets agree in those cycles. Without
-these two steps the solver stopped at step 7, the first in which a packet can be checked. In a first run with both
-copies in full the base case stayed there until its 30-minute limit, and with the wires merged a bounded run of the
-header register check alone stayed there for a minute before we stopped it. A cover run reaches a packet with a good
-CRC-16 and its header in lane 0 or 1, checked after the copy's register has loaded a word that the original's did not.
-A copy in which position 1 misses its load for a header in lane 1
+While a packet is checked, the copy takes the original's CRC-16 result. Before the pair is built, Yosys's
+``equiv_simple`` proves on a saved copy of the design that ``hp_crc`` and ``hp_crc_good`` are the same function of
+``hp_assembled`` in both copies, and the assembled packets agree in those cycles. By hand, a copy with its CRC-16
+constant inverted stops the run with 16 unproven cells.
+
+Without the merge and the taken CRC-16 result, the solver stopped at step 7, the first in which a packet can be
+checked. In a first run with both copies in full the base case stayed there until its 30-minute limit, and with the
+wires merged a bounded run of the header register check alone stayed there for a minute before we stopped it. A cover
+run reaches a packet with a good CRC-16 and its header in lane 0 or 1, checked after the copy's register has loaded a
+word that the original's did not. A copy in which position 1 misses its load for a header in lane 1
 (``tests/cases/up_delineator_position_missed_load.patch``) fails on ``position_one_same``. The check's own proof was
 undecided within its minute.
 
@@ -709,7 +712,7 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
 
 The times are from ``make mutant-proofs`` at commit ``a4d1f59``, with other jobs on the machine, those of the
 store error rows from ``make formal-store-errors`` at commit ``9f8dbd0``, and those of the mutant 91 rows from
-``make formal-hp-position`` at commit ``ef23c59``. A step is a cycle
+``make formal-hp-position`` at commit ``149c7bf``. A step is a cycle
 except in the runs of mutant 98, where both clocks are inputs and a core cycle takes at least two steps, and in those
 of mutant 91, where the clock changes in every step and a cycle takes two.
 
