@@ -145,8 +145,9 @@ module hp_position_pair (
   end
 
   // POSITION 1
-  // The copies' registers of position 1 agree while the word after a header in lane 0 or 1 is awaited. The
-  // header register and its CRC result agree in the cycle after a check, which is when they are read.
+  // The copies' registers of position 1 agree while the word after a header in lane 0 or 1 is awaited, and the
+  // assembled packets while a packet is checked. The header register and its CRC-16 flag agree in the cycle after
+  // a check, which is when they are read.
   always @* begin
     if (filter_lanes[0] || filter_lanes[1]) begin
       position_one_same : assert (position_one_gold == position_one_gate);
