@@ -102,10 +102,14 @@ formal-s1-gate:
 # The delineator and its mutated copy are matched by name, and every wire of the copy that the mutant cannot change
 # is asserted equal to the original's. The wires that it can change are listed in hp_position_differs.txt, and the
 # harness compares them where they are read. The planted fault is position 1 missing its load for a header in lane 1.
+# The upstream header store, the only reader of the two fields that differ, then runs beside a copy whose fields are
+# free while their valid is low. Its planted fault captures on the good flag without the valid.
 HP_POSITION_DIR := $(FORMAL_DIR)/hp_position
 HP_POSITION_FILES := $(addprefix tests/formal/,hp_position_pair.sby hp_position_pair.sv hp_position_differs.txt \
   equiv_assert.v)
 HP_POSITION_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tests/formal/kit_boxes.sv
+HP_STORE_DIR := $(FORMAL_DIR)/hp_store
+HP_STORE_FILES := $(addprefix tests/formal/,hp_store_pair.sby hp_store_pair.sv paired_boxes.sv)
 
 .PHONY: formal-hp-position
 formal-hp-position:
@@ -120,6 +124,14 @@ formal-hp-position:
 	@$(call run_sby,hp_position,hp_position_pair,proof,PASS)
 	@$(call run_sby,hp_position,hp_position_pair,reach,PASS,position_one_read)
 	@$(call run_sby,hp_position,hp_position_pair,missed_load,FAIL,position_one_same)
+	mkdir -p $(HP_STORE_DIR)
+	cp $(HP_STORE_FILES) $(HP_STORE_DIR)/
+	$(call patched_copy,hp_store,header_store.sv,header_store_capture_without_valid)
+	@$(call file_list,hp_store/proof.f,$(RTL) $(HP_POSITION_MODELS))
+	@$(call file_list,hp_store/capture_fault.f,$(filter-out rtl/header_store.sv,$(RTL)) $(HP_POSITION_MODELS) \
+	  $(HP_STORE_DIR)/header_store_capture_without_valid.sv)
+	@$(call run_sby,hp_store,hp_store_pair,proof,PASS)
+	@$(call run_sby,hp_store,hp_store_pair,capture_fault,FAIL,capture_write_same)
 
 # ARRAY READS
 # Synthesis warns that three reads can pass the end of their arrays. Each unit runs alone with its inputs free, from
