@@ -600,17 +600,24 @@ agree in every cycle in which ``up_hp_valid`` is high. These two do differ witho
 ``scan_en`` also open the clock gates of the header register and of these outputs, so two such cycles pass on a packet
 whose position 1 is the mutant's extra load. Bounded runs by hand that compare ``up_hp_payload`` in every cycle fail
 at step 9, through ``scan_en`` and, with ``scan_en`` held at 0, through two cycles of reset. In the adapter only the
-upstream header store reads the two outputs, and only through ``capture_wanted``, which needs ``hp_valid``: the HSN
-window check, the queue entry and the SRAM write of a capture. The SRAM's data pins also follow the payload while it
-does not write, which the macro ignores. So no port of the adapter changes.
+upstream header store (``u_up_headers``) reads the two outputs, and the regenerator takes ``up_hp_valid`` and
+``up_hp_port`` alone. We proved that this store and a copy of it agree at every output in every cycle when the copy
+takes the payload and good flag from the original while ``hp_valid`` is high and from free inputs otherwise. Its
+header SRAM's data pins follow the payload while the macro does not write, so they are compared only in the cycles of
+a write.
 
-``make formal-hp-position`` builds the pair with Yosys's ``equiv_make``, which matches the copies' wires by name.
-Every matched wire of the copy is asserted equal to the original's, and the copy's own logic reads the original's
-value. The two models agree up to the first cycle in which a matched pair differs, and the proof shows that there is
-no such cycle, so the proof holds for the plain pair. The common logic of the copies then merges, and the solver
-compares only what the mutant can change. These are the 17 wires of ``tests/formal/hp_position_differs.txt``, the
-fan-out of position 1's load enable up to the next registers that always agree (``advance`` and
-``up_crc16_errors``). The harness ``tests/formal/hp_position_pair.sv`` compares them where they are read:
+The two proofs compose. Both start from zeros, with the reset free and every other input the same in both copies, so
+in the adapter with the mutant the store sees the original's fields whenever ``up_hp_valid`` is high and any values
+otherwise. Its outputs and its macro's pins then agree with the original's in every cycle, so no other unit sees a
+difference and no port of the adapter changes.
+
+``make formal-hp-position`` builds the delineator pair with Yosys's ``equiv_make``, which matches the copies' wires by
+name. Every matched wire of the copy is asserted equal to the original's, and the copy's own logic reads the original's
+value. The two models agree up to the first cycle in which a matched pair differs, and the proof shows that there is no
+such cycle, so the proof holds for the plain pair. The common logic of the copies then merges, and the solver compares
+only what the mutant can change. These are the 17 wires of ``tests/formal/hp_position_differs.txt``, the fan-out of
+position 1's load enable up to the next registers that always agree (``advance`` and ``up_crc16_errors``). The harness
+``tests/formal/hp_position_pair.sv`` compares them where they are read:
 
 - position 1's registers, while the word after a header in lane 0 or 1 is awaited (``filter_lanes[0]`` or
   ``filter_lanes[1]``),
@@ -630,6 +637,16 @@ run reaches a packet with a good CRC-16 and its header in lane 0 or 1, checked a
 word that the original's did not. A copy in which position 1 misses its load for a header in lane 1
 (``tests/cases/up_delineator_position_missed_load.patch``) fails on ``position_one_same``. The check's own proof was
 undecided within its minute.
+
+The store's harness ``tests/formal/hp_store_pair.sv`` instantiates ``header_store`` twice with the parameters of
+``u_up_headers``, which are the defaults, so the HSN window check is off. The harness asserts in every cycle that the
+outputs agree and that the two copies hold the same rings, HSN queues and last acknowledged HSNs. The outputs show a
+port's tail only while a header of that port is presented, and without the second assertion the induction fails on
+``capture_slot`` through the tail of the other port. The copy's SRAM macro passes on the original's read data and checks
+its own pins (``memory_pair`` of ``tests/formal/paired_boxes.sv``). The enable is compared in every cycle, the address
+and write while the macro is enabled, and the data only while it writes. The wrapper does not mask the data, and a run
+by hand that compares it in every cycle fails at step 0. Both stores of the planted fault capture on ``hp_good`` without
+``hp_valid`` (``tests/cases/header_store_capture_without_valid.patch``), and the run fails on ``capture_write_same``.
 
 Proofs
 ~~~~~~
@@ -678,7 +695,7 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
        valid
      - k-induction
      - proved
-     - 7 s
+     - 5 s
    * - mutant 91
      - a good packet from lane 0 or 1 read after an extra load of the copy's position 1
      - cover, 24 steps
@@ -688,7 +705,18 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
      - the delineator beside a copy in which position 1 misses its load for a header in lane 1 (planted)
      - k-induction
      - fails at step 5, as it must
-     - 6 s
+     - 5 s
+   * - mutant 91
+     - the upstream header store beside a copy whose payload and good flag are free while their valid is low, every
+       output and the SRAM macro's pins
+     - k-induction
+     - proved
+     - 1 s
+   * - mutant 91
+     - the same pair with both stores capturing on the good flag without its valid (planted)
+     - k-induction
+     - fails at step 0, as it must
+     - under 1 s
    * - mutant 98
      - the delineator beside its mutated copy, every output bit
      - bounded, 12 steps
@@ -712,7 +740,7 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
 
 The times are from ``make mutant-proofs`` at commit ``a4d1f59``, with other jobs on the machine, those of the
 store error rows from ``make formal-store-errors`` at commit ``9f8dbd0``, and those of the mutant 91 rows from
-``make formal-hp-position`` at commit ``149c7bf``. A step is a cycle
+``make formal-hp-position`` at commit ``578c7b0``. A step is a cycle
 except in the runs of mutant 98, where both clocks are inputs and a core cycle takes at least two steps, and in those
 of mutant 91, where the clock changes in every step and a cycle takes two.
 
@@ -728,9 +756,11 @@ which keeps a proof sound, or is named here.
 
 - The runs of mutant 25 and of the delineator alone hold ``scan_en`` at 0. The store error proof leaves it free, and
   the adapter pair leaves the scan inputs free, the same in both copies. The pair of mutant 91 leaves ``scan_en``
-  and ``east_rx_allowed`` free, the same in both copies.
+  and ``east_rx_allowed`` free, the same in both copies, and its header store pair leaves every input but the two
+  fields free, ``retry`` included, which the adapter ties to 0.
 - Kit memories and the sensor are empty boxes whose outputs are free. In the runs of mutant 98 each box of the
-  mutated copy takes the original's outputs and checks that its own pins agree while the macro is enabled.
+  mutated copy takes the original's outputs and checks that its own pins agree while the macro is enabled. The copy's
+  header SRAM in the store pair of mutant 91 does the same.
 - In the store error proof and the runs of mutant 25 every flop behind a clock gate is cut to a free value. In the runs of mutant 98
   the gates are the project's model of the kit cell, a latch open while the clock is low, and Yosys turns every
   clock and latch into logic of one global clock (``multiclock on``). The runs of mutant 91 use the same model, with
@@ -743,8 +773,8 @@ which keeps a proof sound, or is named here.
 - The store error proof and the runs of mutant 25 start from any state with the reset high in the first cycle. The runs of mutant 98
   start from zeros, as the mutant check does, and a read past the end of a small memory reads 0 in both copies. The
   runs of mutant 91 also start from zeros, with the reset free.
-- In the runs of mutant 91 the copy reads the original's value of every wire that the proof shows equal, and the
-  original's CRC-16 result while a packet is checked, as described above.
+- In the delineator runs of mutant 91 the copy reads the original's value of every wire that the proof shows equal,
+  and the original's CRC-16 result while a packet is checked, as described above.
 
 Array reads
 -----------
