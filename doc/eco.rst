@@ -40,6 +40,9 @@ Targets
    * - ``signoff-eco``
      - the sign-off command on ``signoff/usb3_adapter_eco.toml``
      - ``build/signoff/usb3_adapter_eco``
+   * - ``handoff-eco``, ``handoff-readback-eco``
+     - the hand-off views of the changed layout, written and read back as for the release
+     - ``build/eco/handoff``, ``build/eco/views``
 
 Each target builds what it needs, the release's layout included, and a stage is redone only when the content of its
 inputs changes.
@@ -129,7 +132,8 @@ includes: the new registers, which join the clock tree, and the release cells th
 move no release cell, so they need no entry.
 The configuration therefore reads only after ``make eco-layout``.
 
-Its own goals bound the cells added and removed. The goal on the new test's figure goes in with the bench patch.
+Its own goals bound the cells added and removed, and the figures of the bench's stall sweep (``bench_stall_cases``
+and ``bench_stall_resent_after_release``), which only the patched bench reports.
 
 What has been run
 -----------------
