@@ -13,7 +13,7 @@
  says, and each row names the test or run in this repository that covers it, with its state.
  
  Bench runs are named by their plusargs (``+test=NAME``) and run with ``make bench``. A state of "open" means the test
-@@ -273,3 +275,49 @@
+@@ -273,3 +275,54 @@
       - ``+test=down_partial_words``: 184 joins in the bench of ``e076eb9``, among them 16 splits of a joined head
         word, 2 joins during a split, cut, empty and header-packet second words, and fills in front of the staged
         word
@@ -32,8 +32,10 @@
 +       the 14 cycles from the word that ends a resend only when no further resend of the port is offered first, and
 +       says that an LGOOD_n that arrives while the copy is held releases it without a count. Fixed in the patch,
 +       which is applied when the ECO is released.
-+     - none yet: a retry with two resends stalled past the timeout, checking the cycle of each release and
-+       ``STORE_ERRORS``
++     - ``+test=retry``, its group of two stalled resends (``+test=retry_two_stalls`` alone), with the bench patch of
++       ``310c4e9`` on the patched RTL: 15 retries, the first copy held through the second resend in 6 and released
++       there by the host's LGOOD_n without a count in 3, and both copies counted by 17 edges after the word that
++       ends the last resend otherwise. It fails on the RTL of the release.
 +   * - E2
 +     - The change leaves the regenerator section as it was. With ``west_tx_ready`` high, each resend begins on
 +       ``west_tx`` 9 cycles after the word that ends the one before and resends leave 10 cycles apart, where R4 lets
@@ -62,4 +64,7 @@
 +       that such a packet makes the LRTY wait for what follows it and leave in the same run as the first resend,
 +       with the resend's first 8 bytes in its word when the LRTY starts at byte 0. The regenerator patch says the
 +       same of the packer. Fixed in the patch, which is applied when the ECO is released.
-+     - none yet: a retry with a header packet of the port in the buffer behind the LBAD, checking the LRTY's word
++     - ``+test=retry``, its group of an LRTY with a follower (``+test=retry_lrty_follower`` alone), with the bench
++       patch of ``310c4e9`` on the patched RTL: 23 offsets of the far end's packet around the LBAD, 7 LRTYs in one
++       word with the resend's first 8 bytes. It fails on the RTL of the release, whose word after the LRTY's carries
++       the follower's first 4 bytes behind the resend's last 12.

@@ -11,19 +11,19 @@
  runs and which holds twelve at most, so some runs call two test sequences in turn. ``make bench-extra`` runs the
  entries of ``BENCH_EXTRA``, the parts of those runs alone for debugging: ``test=alternating_ports``,
 -``test=ring_reset,seed=4`` and the nine retry runs. ``make bench-misses`` runs the entries of ``BENCH_MISSES``,
-+``test=ring_reset,seed=4`` and the eleven retry runs. ``make bench-misses`` runs the entries of ``BENCH_MISSES``,
++``test=ring_reset,seed=4`` and the thirteen retry runs. ``make bench-misses`` runs the entries of ``BENCH_MISSES``,
  checks that the RTL fails today, which stay out of sign-off's runs since the mutant check needs every run to pass
 -without a mutant. It holds ``test=retry_overdue`` at present.
 +without a mutant. It is empty at present.
  
  .. list-table::
     :header-rows: 1
-@@ -318,12 +319,14 @@
+@@ -318,12 +319,15 @@
       - short words at the east edge, then the skid FIFO's join
       - 1.0
     * - ``test=retry``
 -     - the nine retry runs
-+     - the eleven retry runs
++     - the thirteen retry runs
       - 3.5
  
  The seconds are those that ``make bench`` printed for the bench of commit ``1117370`` on the RTL of ``38b8e06``, on a
@@ -31,11 +31,12 @@
 -threads under that load.
 +threads under that load. With the stall group of review row B2 (bench patch of commit ``e77b198``) on the RTL
 +patched for it (commit ``e40937d``), the twelve runs took 31.2 s together and ``test=retry`` 8.9 s of them, at a load
-+average of about 18 on 15 cores.
++average of about 18 on 15 cores. With the groups of review rows E1 and E3 as well (bench patch of ``310c4e9``), the
++twelve runs took 15.7 s together and ``test=retry`` 4.3 s of them, at a load average of about 6.
  
  Each class of check was seen to fail on an injected fault in a behavioural model of the adapter used while the RTL
  was written: a flipped data bit, a word without a credit, a missing ``sof``, ``keep`` with a gap, a nonzero pad, a
-@@ -460,8 +463,9 @@
+@@ -460,8 +464,9 @@
    failing line followed, ``ERROR cycle 807: west_tx port 0 sent HP hsn 0 tag 00000001 DL (...) with nothing
    expected``. The LRTY and the resend had been taken by the merge while ``west_tx`` was stalled. Since ``4d94b8a`` a
    resend read waits for ``west_tx_ready``, both pass, and they run in ``test=retry``.
@@ -47,7 +48,7 @@
  
  Mutants
  -------
-@@ -906,8 +910,8 @@
+@@ -906,8 +911,8 @@
         far end starts 40 cycles after the reset, and both ports' traffic is then delivered in full.
       - reset, first cycle after reset
     * - ``test=retry_no_far_answer``
@@ -58,7 +59,7 @@
       - far end silent
     * - ``test=retry_crc16``
       - A header packet with a bad CRC-16 from east on each port, alone, behind a damaged packet with the LBAD 30
-@@ -933,14 +937,20 @@
+@@ -933,14 +938,29 @@
         once), an LBAD swept over 25 offsets around the pass of HSN 1, a damaged first resend, and the other port's
         captures during four resends over 16 offsets.
       - counterexamples 13, 14, 16, 17 and 19
@@ -72,10 +73,19 @@
 +       ``STORE_ERRORS`` at the stall's end shows whether the copy has been released, and a released copy must not be
 +       resent after it.
 +     - counterexample 20
++   * - ``test=retry_two_stalls``
++     - Two header packets of port 0 resent behind one LRTY with a ``REPLAY_TIMEOUT`` of 100 cycles, each resend
++       stalled on ``west_tx`` past both timeouts, and the host's LGOOD_n for the first resend during the second stall
++       or none. Timed reads of ``STORE_ERRORS`` give when each copy is released and whether it is counted.
++     - review row E1
++   * - ``test=retry_lrty_follower``
++     - A header packet of port 0 from the far end sent at 23 offsets around the host's LBAD, so that it waits in the
++       upstream buffer behind the stream hold or does not. The LRTY's word and the next one are checked.
++     - review row E3
 +
-+``test=retry`` runs the ten above and ``test=retry_overdue`` one after the other and prints their figures once at its
-+end. It is the retry's run in sign-off's list, and the eleven runs alone are in ``BENCH_EXTRA``. Each run prints the
-+figures below with those of the other runs.
++``test=retry`` runs the twelve above and ``test=retry_overdue`` one after the other and prints their figures once at
++its end. It is the retry's run in sign-off's list, and the thirteen runs alone are in ``BENCH_EXTRA``. Each run prints
++the figures below with those of the other runs.
  
  ``test=retry_overdue`` holds counterexamples 15 and 18, the overdue release of a retry's only copy with and without
 -the other port's captures in the freed slot (no resend). It fails on the RTL today and is in ``BENCH_MISSES``, not in
@@ -85,7 +95,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -958,6 +968,10 @@
+@@ -958,6 +978,14 @@
       - header packets that the far end resent
     * - ``other_port_words_per_cycle_N``
       - words of the other port on ``west_tx`` per cycle while the retries of port N ran
@@ -93,10 +103,14 @@
 +     - cases of the stall sweep in ``test=retry_stall``
 +   * - ``stall_resent_after_release``
 +     - cases of that sweep in which a copy was resent after a read of ``STORE_ERRORS`` had counted its release
++   * - ``two_stalls_cases``
++     - retries of ``test=retry_two_stalls`` whose reads fell on the edges they were placed at
++   * - ``lrty_follower_shared``
++     - cases of ``test=retry_lrty_follower`` in which the LRTY left in one word with its resend
  
  The local retry changes what some earlier runs expect:
  
-@@ -1011,17 +1025,91 @@
+@@ -1011,17 +1039,218 @@
  Not covered by these runs:
  
  - An LRTY or resends that wait during a low-power hold, and a retry that meets a copy's timeout other than in
@@ -175,6 +189,133 @@
 +Not covered by the group: a resend that the merge takes in the cycle its copy is released, which the interface note
 +lets go (the copy falls due 13 or more cycles after a resend is offered during a stall), port 1, a second LBAD, a
 +capture or a core reset during the stall, and a host that acknowledges the resend.
++
++Two resends stalled past the timeout
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++``test=retry_two_stalls`` is the bench test of review row E1. In each case the far end sends two header packets of
++port 0, the host does not acknowledge them and answers with LBAD, and ``REPLAY_TIMEOUT`` is 100 cycles.
++``west_tx_ready`` falls as the LRTY's word is taken and stays low until 153 cycles after it, so both copies fall due
++while the first resend is on offer. It falls again as the first resend's last word is taken and stays low across
++the second resend's offer, so that the two resends end 220 to 270 cycles apart, or about 500 where two reads fall in
++the second stall. The bench releases the model's copies itself, as in ``test=retry_stall``, and every read is placed
++by the interface note's rule for the edge that a read samples. Edge W takes the word that ends the second resend.
++Each case is one of three:
++
++- silent, with a read sampled at the second stall's end, 3 edges before W;
++- silent, with the second stall ended so that a read samples at W + 17;
++- acknowledged, with a read 40 cycles after the first resend and, where that read shows the first copy still held,
++  the host's LGOOD_n for it, then a read at W + 17.
++
++Each kind runs with five lengths of the first stall, 153 to 165 cycles in steps of 3, which move the scan's phase
++against the resends, so the group has 15 retries. The checks are these.
++
++- A read during the first stall, 17 or more cycles after the first copy's timeout, counts no release, since a resend
++  on offer holds its port's oldest copy. The resend must be on offer on ``west_tx`` at that read's edge, and the
++  second resend at the edge of the acknowledged case's first read in the second stall.
++- A read during the second stall counts no release or one, because the release may take the first copy in the few
++  cycles between the resends. No release means that the first copy was held through the second resend's offer.
++- At W + 17, which allows the 14 cycles of the release and 3 edges into the count with no capture in between, both
++  copies are counted (two more). Where the host's LGOOD_n reached the held first copy, only the second is (one more).
++- After each retry ``STORE_ERRORS`` equals the model's count, so an LGOOD_n that releases a held copy is not counted.
++  The model checks the order, HSN and Delayed bit of both resends, and that nothing else is resent.
++- Every read falls on the edge it was placed at, and at least one LGOOD_n reaches a held copy.
++
++An LRTY with a follower
++~~~~~~~~~~~~~~~~~~~~~~~
++
++``test=retry_lrty_follower`` is the bench test of review row E3. In each case the far end sends a header packet of
++port 0 and the host answers its arrival with LBAD. The far end sends a second header packet of port 0 at one of 23
++offsets, from 10 cycles before the LBAD is queued to 12 cycles after it, and the host acknowledges both once the LRTY
++has arrived. The bench records the words of port 0 on ``west_tx`` and finds the LRTY's word, the one with
++``west_tx_sop`` and the LRTY in bytes 0 to 7.
++
++- Where that word carries more than the LRTY, it must carry 16 bytes without ``eop`` and the first resend's first 8
++  bytes in bytes 8 to 15, and the next word of the port must carry the resend's last 12 bytes with ``eop``.
++- Where the second packet's last word reached ``east_rx`` more than 12 cycles before the LRTY's word was taken and
++  the packet did not go ahead of the LRTY, it was waiting behind the hold, and the LRTY must not leave alone.
++- An LRTY alone ends its run, and at least one LRTY shares its word.
++
++Results of both groups
++~~~~~~~~~~~~~~~~~~~~~~
++
++We ran both groups alone and within ``test=retry`` on the RTL of ``611dfc5`` with ``eco/b2_resend_left.patch``
++applied, with the bench patch of ``310c4e9``, and on the RTL of the release with the same bench patch. Verilator ran
++every case.
++
++.. list-table::
++   :header-rows: 1
++
++   * - group
++     - patched RTL
++     - RTL of the release
++   * - ``test=retry_two_stalls``
++     - passes: 15 retries, the first copy held through the second resend in 6 (3 of them silent), released by the
++       LGOOD_n there in 3, in 21,945 cycles
++     - fails in its first case, whose copies are then left over, so each later case stops at its start (62 errors)
++   * - ``test=retry_lrty_follower``
++     - passes: 7 LRTYs in one word with their resend (second packet sent 2 cycles before the LBAD to 4 after it), 16
++       alone, in 7,457 cycles
++     - fails in each of the 7 shared words
++
++On the patched RTL the second packet went ahead of the LRTY and was resent when it was sent 3 or more cycles before
++the LBAD, and it reached ``east_rx`` too late to wait behind the hold when sent 5 or more cycles after. The first
++failing lines on the RTL of the release are these.
++
++- ``ERROR cycle 1217: two stalls, silent, read at 0, first stall 0 longer: STORE_ERRORS read 2 at cycle 1087, 64
++  past the timeout of hsn 0, expected 0``. The release frees both copies at their timeout while the first resend
++  waits.
++- ``ERROR cycle 995: follower sent -2 cycles after the LBAD: the word after the LRTY has byte enables ffff, sop 0 and
++  eop 0``. The release's packer does not end the run at the resend's last byte, so the follower's first 4 bytes
++  share that word.
++
++Each check was seen to fail on a scratch copy of the bench of ``310c4e9`` with one wrong expectation, on the patched
++RTL. A message that prints the expected value gives the bench's own value, not the planted one.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 35 65
++
++   * - planted expectation
++     - first failing line
++   * - one more count at W + 17
++     - ``ERROR cycle 2476: two stalls, silent, read at 17, first stall 0 longer: STORE_ERRORS read 4 at cycle 2287, 17
++       after the second resend ended, expected 5``
++   * - a release counted during the first stall
++     - ``ERROR cycle 1217: two stalls, silent, read at 0, first stall 0 longer: STORE_ERRORS read 0 at cycle 1087, 64
++       past the timeout of hsn 0, expected 0``
++   * - two more counts during the second stall
++     - ``ERROR cycle 3342: two stalls, acknowledged, read at 17, first stall 0 longer: STORE_ERRORS read 4 at cycle
++       3212 during the second stall, expected 4 or 5``
++   * - two more counts at the second stall's end
++     - ``ERROR cycle 1551: two stalls, silent, read at 0, first stall 0 longer: STORE_ERRORS read 0 at cycle 1362,
++       ahead of the second end, expected 0 or 1``
++   * - one more count after the retry
++     - ``ERROR cycle 1842: two stalls, silent, read at 0, first stall 0 longer: STORE_ERRORS reads 2 after the retry,
++       expected 3``
++   * - the host's LGOOD_n withheld from the held copy
++     - ``ERROR cycle 3676: two stalls, acknowledged, read at 17, first stall 0 longer: STORE_ERRORS read 6 at cycle
++       3487, 17 after the second resend ended, expected 5``, then ``the LGOOD_4 did not reach the copy``
++   * - the resend compared without its Delayed bit
++     - ``ERROR cycle 1040: follower sent -2 cycles after the LBAD: byte 19 of the resend beside the LRTY differs``
++   * - 8 bytes in the word after the LRTY's
++     - ``ERROR cycle 1040: follower sent -2 cycles after the LBAD: the word after the LRTY has byte enables 0fff, sop 0
++       and eop 1``
++   * - 12 bytes in the LRTY's word
++     - ``ERROR cycle 1040: follower sent -2 cycles after the LBAD: the LRTY's word has byte enables ffff and eop 0``
++   * - no allowance for the packet's way to the buffer
++     - ``ERROR cycle 1490: follower sent 5 cycles after the LBAD: the LRTY left alone at cycle 1449 although hsn 7
++       reached east_rx at 1445``
++
++A copy with the sign of the correction to the second stall's end inverted passed, since every read fell on its edge
++at the first attempt and the correction never ran. The checks that every read falls on its edge, that at least one
++LGOOD_n reaches a held copy, that at least one LRTY shares its word and that the resend is on offer at a read were
++not seen to fail.
++Within ``test=retry`` the two groups pass as they do alone, and the run prints ``FIGURE two_stalls_cases 15`` and
++``FIGURE lrty_follower_shared 7``. Its time is given with the other runs' above.
++
++Not covered by the two groups: port 1, a capture, a second LBAD or a core reset during the stalls, an LRTY that
++starts at a byte other than 0, and an LRTY with nothing to resend that waits for the next item.
 +
  Readings of the specification
  -----------------------------
