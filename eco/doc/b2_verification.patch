@@ -110,7 +110,7 @@
  
  The local retry changes what some earlier runs expect:
  
-@@ -1011,17 +1039,218 @@
+@@ -1011,17 +1039,225 @@
  Not covered by these runs:
  
  - An LRTY or resends that wait during a low-power hold, and a retry that meets a copy's timeout other than in
@@ -306,11 +306,18 @@
 +   * - no allowance for the packet's way to the buffer
 +     - ``ERROR cycle 1490: follower sent 5 cycles after the LBAD: the LRTY left alone at cycle 1449 although hsn 7
 +       reached east_rx at 1445``
++   * - no resend on offer at the read in the first stall
++     - ``ERROR cycle 1088: two stalls, silent, read at 0, first stall 0 longer: no resend on offer at cycle 1087 in the
++       first stall``
++   * - no held copy counted as acknowledged
++     - ``ERROR cycle 16182: no LGOOD_n reached a copy held behind the second resend``
++   * - the far end's packet sent only 5 to 12 cycles after the LBAD
++     - ``ERROR cycle 898: no LRTY waited for a follower``
 +
 +A copy with the sign of the correction to the second stall's end inverted passed, since every read fell on its edge
-+at the first attempt and the correction never ran. The checks that every read falls on its edge, that at least one
-+LGOOD_n reaches a held copy, that at least one LRTY shares its word and that the resend is on offer at a read were
-+not seen to fail.
++at the first attempt and the correction never ran. With the second stall also ended 3 cycles late, the reads missed
++their edges and the run ended at the watchdog (``ERROR cycle 300001: watchdog: the run passed 300000 cycles``) before
++the check of the edges printed its own line.
 +Within ``test=retry`` the two groups pass as they do alone, and the run prints ``FIGURE two_stalls_cases 15`` and
 +``FIGURE lrty_follower_shared 7``. Its time is given with the other runs' above.
 +
