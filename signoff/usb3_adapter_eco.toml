@@ -121,3 +121,12 @@ min = 578
 [[goal]]
 figure = "bench_stall_resent_after_release"
 max = 0
+
+# Review rows E1 and E3: every case of two stalled resends runs, and some LRTY shares its word with the resend behind it.
+[[goal]]
+figure = "bench_two_stalls_cases"
+min = 15
+
+[[goal]]
+figure = "bench_lrty_follower_shared"
+min = 1
