@@ -1,5 +1,5 @@
 Run r003: first routed layout and first whole sign-off
-=====================================================
+======================================================
 
 The flow ran for the first time through the clock tree, global and detailed routing, fill, extraction and the GDS,
 with the scripts of commit ``9353dc8``, and ``signoff run signoff/usb3_adapter.toml`` ran whole on the result from a

@@ -1,5 +1,5 @@
 Run r008: narrower SRAM stacks and a clock feed chosen for each SRAM
-===================================================================
+====================================================================
 
 Two fixes followed run r006. The SRAM via stacks went from eight cuts across to four, which the M5 and M7 width
 rules allow (commit ``bb8b1ff``, run r007). Each SRAM's clock buffer now tries the feeds one and two levels above
