@@ -102,15 +102,15 @@ Resends behind a stalled ``west_tx``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The west packer sits between the merge point and ``west_tx``. It goes on taking what the merge point passes while
-``west_tx`` is stalled, holds it for as long as the stall lasts, and cannot drop it. The RTL of the current release
-counts a resend as sent once the merge point has taken it, so a copy that the overdue release takes while its resend
-waits in the packer still reaches the partner after its release (design review row B2, counterexample 20). The
+``west_tx`` is stalled, holds it for as long as the stall lasts, and cannot drop it. The RTL of release 1.1 counts a
+resend as sent once the merge point has taken it, so a copy that the overdue release takes while its resend waits in
+the packer still reaches the partner after its release (design review row B2, counterexample 20). The
 resend read already waits after a cycle with ``west_tx_ready`` low, which covers a stall that begins before the read
 but not one that begins after it. The packer's own latency of about 4 cycles leaves the same window without any
 stall, only shorter.
 
-We settled the following rule for an ECO. The regenerator model checks it with ``SENT_REPORT`` set, and the RTL's
-rule with it cleared.
+We settled the following rule for an ECO, which release 1.2 carries. The regenerator model checks it with
+``SENT_REPORT`` set, and release 1.1's rule with it cleared.
 
 - The segment of a resend is marked at the merge point, and the packer carries the mark with its bytes to the
   ``west_tx`` word that holds the resend's last byte. In the cycle after that word is taken the packer pulses
