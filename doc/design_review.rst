@@ -285,15 +285,15 @@ or run exists but has not passed yet, or has not been run; the README's table of
        ``STORE_ERRORS`` rises by 1 in the retry where the note gives 3 (two overdue releases and the LGOOD_n that then
        releases nothing).
      - moderate
-     - None in the RTL, which follows the model. ``eco/doc/b2_interface.patch`` now says that the oldest copy waits
+     - None in the RTL, which follows the model. The interface note of release 1.2 says that the oldest copy waits
        while any resend of its port is on its way and can stay held until the retry's last resend has left, gives
        the 14 cycles from the word that ends a resend only when no further resend of the port is offered first, and
-       says that an LGOOD_n that arrives while the copy is held releases it without a count. Fixed in the patch,
-       which is applied when the ECO is released.
+       says that an LGOOD_n that arrives while the copy is held releases it without a count. Fixed in release 1.2's
+       documents.
      - ``+test=retry``, its group of two stalled resends (``+test=retry_two_stalls`` alone), with the bench patch of
        ``310c4e9`` on the patched RTL: 15 retries, the first copy held through the second resend in 6 and released
        there by the host's LGOOD_n without a count in 3, and both copies counted by 17 edges after the word that
-       ends the last resend otherwise. It fails on the RTL of the release.
+       ends the last resend otherwise. It fails on release 1.1's RTL.
    * - E2
      - The change leaves the regenerator section as it was. With ``west_tx_ready`` high, each resend begins on
        ``west_tx`` 9 cycles after the word that ends the one before and resends leave 10 cycles apart, where R4 lets
@@ -305,12 +305,12 @@ or run exists but has not passed yet, or has not been run; the README's table of
        ``resend_left``, which the retry does not compare. The timer section's claim that the modulo compare never goes
        wrong fails for a copy held through a stall of 2^24 cycles (13.4 ms), which then looks new again.
      - minor
-     - ``eco/doc/b2_regenerator.patch`` adds the flag for a resend on its way to ``west_tx``, the read after
+     - The regenerator note of release 1.2 adds the flag for a resend on its way to ``west_tx``, the read after
        ``resend_left`` at R4 with the spacing of about 10 cycles, the held release at S5, the wait after a stall
        with what it costs and without its old reason, the timer's wrap for a copy held through a long stall, and the
        packer and the port of ``resend_left`` among the departures from the model. The wait after a stall goes with
-       the retry's stalls, not the departures, because the model's upstream runs wait the same way. Fixed in the
-       patch, which is applied when the ECO is released.
+       the retry's stalls, not the departures, because the model's upstream runs wait the same way. Fixed in release
+       1.2's documents.
      - none needed for the text. The spacing was measured in the cases of E1 and E3.
    * - E3
      - The interface note puts the first resend on ``west_tx`` 5 cycles after the word that carries the LRTY. When a
@@ -318,11 +318,11 @@ or run exists but has not passed yet, or has not been run; the README's table of
        goes on sending after the LBAD, the packer holds the LRTY for its follower. The LRTY then leaves with the
        first 8 bytes of the resend in one word, and the resend's last 12 bytes follow in the next.
      - minor
-     - ``eco/doc/b2_interface.patch`` now gives the 5 cycles only with no packet waiting behind the hold, and says
+     - The interface note of release 1.2 gives the 5 cycles only with no packet waiting behind the hold, and says
        that such a packet makes the LRTY wait for what follows it and leave in the same run as the first resend,
        with the resend's first 8 bytes in its word when the LRTY starts at byte 0. The regenerator patch says the
-       same of the packer. Fixed in the patch, which is applied when the ECO is released.
+       same of the packer. Fixed in release 1.2's documents.
      - ``+test=retry``, its group of an LRTY with a follower (``+test=retry_lrty_follower`` alone), with the bench
        patch of ``310c4e9`` on the patched RTL: 23 offsets of the far end's packet around the LBAD, 7 LRTYs in one
-       word with the resend's first 8 bytes. It fails on the RTL of the release, whose word after the LRTY's carries
+       word with the resend's first 8 bytes. It fails on release 1.1's RTL, whose word after the LRTY's carries
        the follower's first 4 bytes behind the resend's last 12.

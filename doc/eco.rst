@@ -8,7 +8,7 @@ from the repository's root), and
 synthesize the patched copy with the release's synthesis script. The points whose function differs from the release
 are found by the equivalence checker, and their fan-in cones are copied from the patched netlist into the release's
 final database, which is then legalized, routed again only where it changed, repaired, filled and written out.
-Changes to the documents wait for the ECO's release as patches in ``eco/doc``, which make does not apply.
+The documents are changed in ``doc/`` when the ECO is released, since they describe the released design.
 
 Targets
 -------
