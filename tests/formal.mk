@@ -61,42 +61,114 @@ formal-up-buffer:
 	@$(call run_sby,up_buffer_overflow,up_buffer_overflow,credit_fault,FAIL,balance)
 
 # STAGE 1 GATE, MUTANT 98
-# At the delineator's ports the mutant shows, since stage 2 loads stage 1 during a reset. The whole adapter is then
-# paired with its mutated copy, each kit box of the copy taking the original's outputs and checking its own pins.
+# The mutant (rtl/clock_gate.sv:13 at u_down_delineator.u_s1_gate) only changes what stage 1 holds after a reset, so
+# the runs show that nothing a reset leaves behind is read. Every clock gate becomes the enable of its flops, and
+# every register pair without a qualified assertion in the harness is asserted equal. The delineator is proved beside
+# its mutated copy with the CRC-32 checker cut, the checker is proved on the inputs that the delineator gives it, and
+# the adapter is proved with both delineators cut to outputs that agree as the first proof shows. The bounded run on
+# the mutant must still fail, so that the proofs keep speaking for a mutant that shows at the delineator's ports.
 S1_GATE_DIR := $(FORMAL_DIR)/s1_gate
-S1_GATE_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tests/formal/kit_boxes.sv
+S1_GATE_BOXES := tests/formal/kit_boxes.sv tests/formal/clock_gate_box.sv
+S1_GATE_DELINEATOR := rtl/crc_pkg.sv rtl/delineated_pkg.sv rtl/header_checker.sv rtl/clock_gate.sv \
+                      tests/formal/clock_gate_box.sv tests/formal/crc_checker_box.sv tests/formal/s1_gate_delineator.sv
+S1_GATE_CRC := rtl/crc_pkg.sv rtl/clock_gate.sv tests/formal/clock_gate_box.sv tests/formal/s1_gate_crc.sv
 
-define pair_netlist
-cd $(S1_GATE_DIR) && yosys -q -l $(1).log -p 'read_slang -F rtl.f --top usb3_adapter --blackboxed-module thermal_sensor; \
-  proc; flatten; rename usb3_adapter adapter_original; design -stash original; \
-  read_slang -F $(1).f --top usb3_adapter --blackboxed-module thermal_sensor; \
-  proc; flatten; rename usb3_adapter adapter_mutant; design -copy-from original -as adapter_original adapter_original; \
-  read_verilog -sv -formal $(abspath tests/formal/s1_gate_pair.sv); proc; hierarchy -top s1_gate_pair; flatten; \
-  opt_clean; write_json $(1)_pair.json'
-$(CHECKS_PYTHON) tests/formal/box_pairs.py $(S1_GATE_DIR)/$(1)_pair.json $(S1_GATE_DIR)/$(1).json --top s1_gate_pair
+# Netlist of a harness: $(1) name, $(2) top, $(3) reader options. Box pairs are made only where the design has boxes.
+define s1_gate_netlist
+cd $(S1_GATE_DIR) && yosys -q -l $(1)_netlist.log -p 'read_slang -F $(1).f --top $(2) $(3); proc; flatten; \
+  chformal -remove c:u_original.* c:u_mutant.*; memory; opt_clean; write_json $(1)_read.json'
+cd $(S1_GATE_DIR) && if grep -q '"fakeram' $(1)_read.json; \
+  then $(CHECKS_PYTHON) $(abspath tests/formal/box_pairs.py) $(1)_read.json $(1)_boxed.json --top $(2); \
+  else cp $(1)_read.json $(1)_boxed.json; fi
+cd $(S1_GATE_DIR) && $(CHECKS_PYTHON) $(abspath tests/formal/gate_enables.py) $(1)_boxed.json $(1)_enabled.json --top $(2)
+cd $(S1_GATE_DIR) && $(CHECKS_PYTHON) $(abspath tests/formal/reg_pairs.py) $(1)_enabled.json $(1).json --top $(2) \
+  --qualified $(abspath tests/formal/$(2)_qualified.txt)
 endef
 
 formal-s1-gate:
 	mkdir -p $(S1_GATE_DIR)
-	cp tests/formal/s1_gate_reset.sby tests/formal/s1_gate_pair.sby tests/formal/paired_boxes.sv $(S1_GATE_DIR)/
-	$(call patched_copy,s1_gate,down_delineator.sv,mutant_98_s1_gate_reset)
-	$(call patched_copy,s1_gate,reset_sync.sv,reset_sync_one_stage)
-	sed -e 's/^module down_delineator$$/module down_delineator_mutant/' $(S1_GATE_DIR)/mutant_98_s1_gate_reset.sv \
-	  > $(S1_GATE_DIR)/down_delineator_mutant.sv
-	@$(call file_list,s1_gate/rtl.f,$(RTL) $(S1_GATE_MODELS))
-	@$(call file_list,s1_gate/mutant.f,$(filter-out rtl/down_delineator.sv,$(RTL)) \
-	  $(S1_GATE_DIR)/mutant_98_s1_gate_reset.sv $(S1_GATE_MODELS))
-	@$(call file_list,s1_gate/unmutated.f,$(RTL) $(S1_GATE_MODELS))
-	@$(call file_list,s1_gate/reset_fault.f,$(filter-out rtl/reset_sync.sv,$(RTL)) \
-	  $(S1_GATE_DIR)/reset_sync_one_stage.sv $(S1_GATE_MODELS))
-	@$(call file_list,s1_gate/delineator.f,$(S1_GATE_DIR)/down_delineator_mutant.sv tests/formal/s1_gate_reset.sv)
+	cp tests/formal/s1_gate_reset.sby tests/formal/s1_gate_delineator.sby tests/formal/s1_gate_crc.sby \
+	  tests/formal/s1_gate_pair.sby tests/formal/paired_boxes.sv $(S1_GATE_DIR)/
+	$(call patched_copy,s1_gate,down_delineator.sv,mutant_98_s1_gate_reset,down_delineator_mutant)
+	$(call patched_copy,s1_gate,down_delineator.sv,down_delineator_unoffered_word)
+	patch --quiet --forward --reject-file=- -o - $(S1_GATE_DIR)/down_delineator_unoffered_word.sv \
+	  tests/cases/mutant_98_s1_gate_reset.patch | sed -e 's/^module down_delineator\b/module down_delineator_mutant/' \
+	  > $(S1_GATE_DIR)/unoffered_word_mutant.sv
+	$(call patched_copy,s1_gate,dpp_crc_checker.sv,dpp_crc_checker_unqualified_length)
+	$(call patched_copy,s1_gate,tunnel_builder.sv,tunnel_builder_empty_head)
+
+	@# Mutant at the delineator's ports, every bit in every cycle
+	@$(call file_list,s1_gate/rtl.f,$(RTL) tb/models/ICGx1_ASAP7_75t_R.v tests/formal/kit_boxes.sv)
+	@$(call file_list,s1_gate/delineator.f,$(S1_GATE_DIR)/mutant_98_s1_gate_reset.sv tests/formal/s1_gate_reset.sv)
 	@$(call run_sby,s1_gate,s1_gate_reset,,FAIL,word_same)
-	$(call pair_netlist,mutant)
-	$(call pair_netlist,unmutated)
-	$(call pair_netlist,reset_fault)
-	@$(call run_sby,s1_gate,s1_gate_pair,unmutated,PASS)
-	@$(call run_sby,s1_gate,s1_gate_pair,reset_fault,FAIL,[a-z_]+_same)
+
+	@# Delineator beside its mutated copy
+	@$(call file_list,s1_gate/delineator_proof.f,rtl/down_delineator.sv $(S1_GATE_DIR)/mutant_98_s1_gate_reset.sv \
+	  $(S1_GATE_DELINEATOR))
+	@$(call file_list,s1_gate/delineator_fault.f,$(S1_GATE_DIR)/down_delineator_unoffered_word.sv \
+	  $(S1_GATE_DIR)/unoffered_word_mutant.sv $(S1_GATE_DELINEATOR))
+	$(call s1_gate_netlist,delineator_proof,s1_gate_delineator)
+	$(call s1_gate_netlist,delineator_fault,s1_gate_delineator)
+	@$(call run_sby,s1_gate,s1_gate_delineator,proof,PASS)
+	@$(call run_sby,s1_gate,s1_gate_delineator,unoffered_word,FAIL,word_valid_same)
+
+	@# CRC-32 checker on the delineator's inputs
+	@$(call file_list,s1_gate/crc_proof.f,rtl/dpp_crc_checker.sv $(S1_GATE_CRC))
+	@$(call file_list,s1_gate/crc_fault.f,$(S1_GATE_DIR)/dpp_crc_checker_unqualified_length.sv $(S1_GATE_CRC))
+	$(call s1_gate_netlist,crc_proof,s1_gate_crc)
+	$(call s1_gate_netlist,crc_fault,s1_gate_crc)
+	@$(call run_sby,s1_gate,s1_gate_crc,proof,PASS)
+	@$(call run_sby,s1_gate,s1_gate_crc,unqualified_length,FAIL,term_same)
+
+	@# Adapter with both delineators cut
+	@$(call file_list,s1_gate/pair_proof.f,$(RTL) $(S1_GATE_BOXES) tests/formal/s1_gate_pair.sv)
+	@$(call file_list,s1_gate/pair_fault.f,$(filter-out rtl/tunnel_builder.sv,$(RTL)) \
+	  $(S1_GATE_DIR)/tunnel_builder_empty_head.sv $(S1_GATE_BOXES) tests/formal/s1_gate_pair.sv)
+	$(call s1_gate_netlist,pair_proof,s1_gate_pair,--blackboxed-module thermal_sensor --blackboxed-module down_delineator)
+	$(call s1_gate_netlist,pair_fault,s1_gate_pair,--blackboxed-module thermal_sensor --blackboxed-module down_delineator)
 	@$(call run_sby,s1_gate,s1_gate_pair,proof,PASS)
+	@$(call run_sby,s1_gate,s1_gate_pair,empty_head,FAIL,lanes_same)
+
+# SIDE-BY-SIDE SIMULATION
+# Random traffic with frequent core resets, the adapter beside its copy with the mutated delineator, every output
+# compared in every cycle. It is a search, not a proof, and stays out of mutant-proofs. The copy with stage 1 taken
+# without an offered word is the planted fault, which must differ within its run.
+S1_GATE_COMPARE_DIR := $(BUILD)/s1_gate_compare
+S1_GATE_COMPARE_RUNS ?= $(foreach rate,10 30 100 300,$(foreach seed,1 2 3 4 5,$(seed):$(rate)))
+S1_GATE_COMPARE_CYCLES ?= 200000
+
+# Build of one pair: $(1) name, $(2) patch of the copy's delineator
+define s1_gate_compare_build
+mkdir -p $(S1_GATE_COMPARE_DIR)/$(1)
+patch --quiet --forward --reject-file=- -o - rtl/down_delineator.sv tests/cases/$(2).patch \
+  | sed -e 's/^module down_delineator\b/module down_delineator_mutant/' > $(S1_GATE_COMPARE_DIR)/$(1)/down_delineator_mutant.sv
+sed -e 's/^module usb3_adapter\b/module usb3_adapter_mutant/' \
+  -e 's/^  down_delineator u_down_delineator/  down_delineator_mutant u_down_delineator/' rtl/usb3_adapter.sv \
+  > $(S1_GATE_COMPARE_DIR)/$(1)/usb3_adapter_mutant.sv
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module s1_gate_compare_tb -j 2 \
+  --Mdir $(S1_GATE_COMPARE_DIR)/$(1)/verilator $(BENCH_PACKAGES) $(BENCH_MODELS) $(BENCH_RTL) \
+  $(S1_GATE_COMPARE_DIR)/$(1)/down_delineator_mutant.sv $(S1_GATE_COMPARE_DIR)/$(1)/usb3_adapter_mutant.sv \
+  tests/s1_gate_compare_tb.sv > $(S1_GATE_COMPARE_DIR)/$(1)/verilator.log 2>&1 \
+  || (tail -40 $(S1_GATE_COMPARE_DIR)/$(1)/verilator.log; exit 1)
+endef
+
+.PHONY: s1-gate-compare
+s1-gate-compare:
+	$(call s1_gate_compare_build,mutant,mutant_98_s1_gate_reset)
+	$(call s1_gate_compare_build,planted,down_delineator_unoffered_word)
+	@failed=0; \
+	for run in $(S1_GATE_COMPARE_RUNS); do \
+	  seed=$${run%:*}; rate=$${run#*:}; log=$(S1_GATE_COMPARE_DIR)/mutant/seed_$${seed}_rate_$$rate.log; \
+	  $(S1_GATE_COMPARE_DIR)/mutant/verilator/Vs1_gate_compare_tb +seed=$$seed +reset_rate=$$rate \
+	    +cycles=$(S1_GATE_COMPARE_CYCLES) > $$log 2>&1; \
+	  grep -E '^seed|^DIFFERENCE|^  ' $$log; \
+	  grep -qx 'COMPARE PASS' $$log || failed=$$((failed + 1)); \
+	done; \
+	log=$(S1_GATE_COMPARE_DIR)/planted/seed_1.log; \
+	$(S1_GATE_COMPARE_DIR)/planted/verilator/Vs1_gate_compare_tb +seed=1 +cycles=$(S1_GATE_COMPARE_CYCLES) > $$log 2>&1; \
+	echo "planted: $$(grep -m1 '^DIFFERENCE' $$log || echo no difference)"; \
+	grep -qx 'COMPARE FAIL' $$log || failed=$$((failed + 1)); \
+	test $$failed -eq 0
 
 # ARRAY READS
 # Synthesis warns that three reads can pass the end of their arrays. Each unit runs alone with its inputs free, from

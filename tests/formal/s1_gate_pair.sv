@@ -1,5 +1,7 @@
-// The adapter beside its copy with the mutated delineator, on the same inputs from a start of zeros.
-module s1_gate_pair (
+// Two copies of the adapter whose delineators are cut, in functional mode on the same inputs from a start of zeros.
+module s1_gate_pair
+  import delineated_pkg::*;
+(
   input clk,
   input rst_n,
   input west_rx_valid,
@@ -17,8 +19,6 @@ module s1_gate_pair (
   input ring_clk,
   input ring_rst_n,
   input [7:0] ring_in,
-  input scan_en,
-  input scan_mode,
   input [15:0] scan_in
 );
 
@@ -53,7 +53,7 @@ module s1_gate_pair (
   wire [15:0] scan_out_original;
   wire [15:0] scan_out_mutant;
 
-  adapter_original u_original (
+  usb3_adapter u_original (
     .clk            (clk),
     .rst_n          (rst_n),
     .west_rx_valid  (west_rx_valid),
@@ -85,13 +85,13 @@ module s1_gate_pair (
     .ring_in        (ring_in),
     .ring_out       (ring_out_original),
     .sensor_alarm   (sensor_alarm_original),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
     .scan_in        (scan_in),
     .scan_out       (scan_out_original)
   );
 
-  adapter_mutant u_mutant (
+  usb3_adapter u_mutant (
     .clk            (clk),
     .rst_n          (rst_n),
     .west_rx_valid  (west_rx_valid),
@@ -123,14 +123,14 @@ module s1_gate_pair (
     .ring_in        (ring_in),
     .ring_out       (ring_out_mutant),
     .sensor_alarm   (sensor_alarm_mutant),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
     .scan_in        (scan_in),
     .scan_out       (scan_out_mutant)
   );
 
   // OUTPUTS IN EVERY STEP
-  always @* begin
+  always_comb begin
     west_rx_ready_same : assert (west_rx_ready_original == west_rx_ready_mutant);
     west_tx_valid_same : assert (west_tx_valid_original == west_tx_valid_mutant);
     west_tx_data_same : assert (west_tx_data_original == west_tx_data_mutant);
@@ -146,6 +146,154 @@ module s1_gate_pair (
     ring_out_same : assert (ring_out_original == ring_out_mutant);
     sensor_alarm_same : assert (sensor_alarm_original == sensor_alarm_mutant);
     scan_out_same : assert (scan_out_original == scan_out_mutant);
+  end
+
+  // ==========================================================================
+  // REGISTERS THAT MAY DIFFER
+  // ==========================================================================
+  // Every other register of the two copies is asserted equal by the netlist step. These hold what a reset loaded,
+  // or a field that the delineator leaves free, and must agree wherever they are read.
+  function automatic logic words_agree(delineated_word_t a, delineated_word_t b);
+    logic agree;
+    agree = {a.data, a.port, a.last_word, a.count, a.phase, a.open_length, a.chunk_at_end, a.chunk_first,
+             a.chunk_last, a.chunk_length, a.fill_before}
+            == {b.data, b.port, b.last_word, b.count, b.phase, b.open_length, b.chunk_at_end, b.chunk_first,
+                b.chunk_last, b.chunk_length, b.fill_before};
+    for (int s = 0; s < 4; s++) begin
+      agree &= a.pieces[s].valid == b.pieces[s].valid;
+      agree &= s != 2 || a.pieces[s].header == b.pieces[s].header;
+      if (a.pieces[s].valid) begin
+        agree &= a.pieces[s] == b.pieces[s];
+      end
+    end
+    return agree;
+  endfunction
+
+  // DELINEATOR OUTPUTS
+  // Both delineators are cut, and their outputs agree where the delineator's own proof shows them to agree.
+  always_comb begin
+    word_valid_agree : assume (u_original.delineated_valid == u_mutant.delineated_valid);
+    if (u_original.delineated_valid) begin
+      word_agree : assume (words_agree(u_original.delineated_word, u_mutant.delineated_word));
+    end
+    hp_valid_agree : assume (u_original.down_hp_valid == u_mutant.down_hp_valid);
+    if (u_original.down_hp_valid) begin
+      hp_event_agree : assume ({u_original.down_hp_port, u_original.down_hp_good, u_original.down_hp_payload}
+                               == {u_mutant.down_hp_port, u_mutant.down_hp_good, u_mutant.down_hp_payload});
+    end
+    lc_valid_agree : assume (u_original.down_lc_valid == u_mutant.down_lc_valid);
+    counts_agree : assume ({u_original.down_crc5_errors, u_original.down_crc16_errors, u_original.down_crc32_errors,
+                            u_original.down_framing_errors}
+                           == {u_mutant.down_crc5_errors, u_mutant.down_crc16_errors, u_mutant.down_crc32_errors,
+                               u_mutant.down_framing_errors});
+  end
+
+  // A delineated word was taken from west_rx two cycles before, which the delineator's proof shows too
+  logic ready_1;
+  logic ready_2;
+
+  always_ff @(posedge clk) begin
+    ready_1 <= west_rx_ready_original;
+    ready_2 <= ready_1;
+  end
+
+  always_comb begin
+    if (u_original.delineated_valid) begin
+      word_taken : assume (ready_2);
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : commands
+    always_comb begin
+      if (u_original.down_lc_valid[slot]) begin
+        lc_event_agree : assume ({u_original.down_lc_port[slot], u_original.down_lc_word[slot]}
+                                 == {u_mutant.down_lc_port[slot], u_mutant.down_lc_word[slot]});
+      end
+    end
+  end
+
+  // SKID FIFO
+  // Entries outside the queue, and the staging and head registers while they are empty, hold what a reset loaded.
+  // The queue holds at most 8 words when west_rx_ready is high, and the three words taken up to then may still come
+  logic [4:0] queue_end;
+  logic [4:0] queued;
+
+  assign queued = {1'b0, u_original.u_encapsulator.u_skid_fifo.held} + {4'd0, u_original.u_encapsulator.u_skid_fifo.staged_valid}
+                  + {4'd0, u_original.u_encapsulator.u_skid_fifo.head_valid};
+
+  assign queue_end = {1'b0, u_original.u_encapsulator.u_skid_fifo.read_pointer} + {1'b0, u_original.u_encapsulator.u_skid_fifo.held};
+
+  always_comb begin
+    queue_bound : assert (queued + {4'd0, ready_1} + {4'd0, ready_2} <= 5'd11 && (!west_rx_ready_original || queued <= 5'd8));
+    queue_pointers : assert (u_original.u_encapsulator.u_skid_fifo.held <= 4'd14
+                             && u_original.u_encapsulator.u_skid_fifo.read_pointer <= 4'd13
+                             && {1'b0, u_original.u_encapsulator.u_skid_fifo.write_pointer}
+                                == ((queue_end >= 5'd14) ? queue_end - 5'd14 : queue_end));
+    if (u_original.u_encapsulator.u_skid_fifo.staged_valid) begin
+      staged_same : assert (words_agree(u_original.u_encapsulator.u_skid_fifo.staged.word,
+                                        u_mutant.u_encapsulator.u_skid_fifo.staged.word)
+                            && u_original.u_encapsulator.u_skid_fifo.staged.piece_port
+                               == u_mutant.u_encapsulator.u_skid_fifo.staged.piece_port);
+    end
+    if (u_original.u_encapsulator.u_skid_fifo.head_valid) begin
+      head_same : assert (words_agree(u_original.u_encapsulator.u_skid_fifo.head_entry.word,
+                                      u_mutant.u_encapsulator.u_skid_fifo.head_entry.word)
+                          && u_original.u_encapsulator.u_skid_fifo.head_entry.piece_port
+                             == u_mutant.u_encapsulator.u_skid_fifo.head_entry.piece_port);
+    end
+  end
+
+  for (genvar i = 0; i < 14; i++) begin : entries
+    logic [3:0] place;                  // position behind the read pointer
+
+    assign place = (4'(i) >= u_original.u_encapsulator.u_skid_fifo.read_pointer)
+                   ? 4'(i) - u_original.u_encapsulator.u_skid_fifo.read_pointer
+                   : 4'(i) + 4'd14 - u_original.u_encapsulator.u_skid_fifo.read_pointer;
+
+    always_comb begin
+      if (place < u_original.u_encapsulator.u_skid_fifo.held) begin
+        entry_same : assert (words_agree(u_original.u_encapsulator.u_skid_fifo.entries[i].stored.word,
+                                         u_mutant.u_encapsulator.u_skid_fifo.entries[i].stored.word)
+                             && u_original.u_encapsulator.u_skid_fifo.entries[i].stored.piece_port
+                                == u_mutant.u_encapsulator.u_skid_fifo.entries[i].stored.piece_port);
+      end
+    end
+  end
+
+  // TUNNEL BUILDER, LANE PACKER AND BUFFER
+  always_comb begin
+    if (u_original.u_encapsulator.u_tunnel_builder.lanes_valid) begin
+      lanes_same : assert ({u_original.u_encapsulator.u_tunnel_builder.lanes, u_original.u_encapsulator.u_tunnel_builder.lanes_end,
+                            u_original.u_encapsulator.u_tunnel_builder.lanes_tunnel_open,
+                            u_original.u_encapsulator.u_tunnel_builder.lanes_packet_open,
+                            u_original.u_encapsulator.u_tunnel_builder.lanes_inside}
+                           == {u_mutant.u_encapsulator.u_tunnel_builder.lanes, u_mutant.u_encapsulator.u_tunnel_builder.lanes_end,
+                               u_mutant.u_encapsulator.u_tunnel_builder.lanes_tunnel_open,
+                               u_mutant.u_encapsulator.u_tunnel_builder.lanes_packet_open,
+                               u_mutant.u_encapsulator.u_tunnel_builder.lanes_inside});
+    end
+    if (u_original.u_encapsulator.u_lane_packer.down_write_valid) begin
+      write_data_same : assert (u_original.u_encapsulator.u_lane_packer.down_write_data
+                                == u_mutant.u_encapsulator.u_lane_packer.down_write_data);
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : reservoir
+    always_comb begin
+      if (4 * lane < int'(u_original.u_encapsulator.u_lane_packer.level)) begin
+        reservoir_same : assert (u_original.u_encapsulator.u_lane_packer.reservoir[lane]
+                                 == u_mutant.u_encapsulator.u_lane_packer.reservoir[lane]);
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : banks
+    always_comb begin
+      if (u_original.u_down_buffer.staged_valid[bank]) begin
+        staged_word_same : assert ({u_original.u_down_buffer.banks[bank].staged_row, u_original.u_down_buffer.banks[bank].staged_data}
+                                   == {u_mutant.u_down_buffer.banks[bank].staged_row, u_mutant.u_down_buffer.banks[bank].staged_data});
+      end
+    end
   end
 
 endmodule
