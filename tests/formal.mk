@@ -66,7 +66,8 @@ formal-up-buffer:
 # every register pair without a qualified assertion in the harness is asserted equal. The delineator is proved beside
 # its mutated copy with the CRC-32 checker cut, the checker is proved on the inputs that the delineator gives it, and
 # the adapter is proved with both delineators cut to outputs that agree as the first proof shows. The bounded run on
-# the mutant must still fail, so that the proofs keep speaking for a mutant that shows at the delineator's ports.
+# every bit of the mutant's delineated word must still fail, so that the proofs keep speaking for a mutant that shows
+# at the delineator's ports.
 S1_GATE_DIR := $(FORMAL_DIR)/s1_gate
 S1_GATE_BOXES := tests/formal/kit_boxes.sv tests/formal/clock_gate_box.sv
 S1_GATE_DELINEATOR := rtl/crc_pkg.sv rtl/delineated_pkg.sv rtl/header_checker.sv rtl/clock_gate.sv \
@@ -87,8 +88,8 @@ endef
 
 formal-s1-gate:
 	mkdir -p $(S1_GATE_DIR)
-	cp tests/formal/s1_gate_reset.sby tests/formal/s1_gate_delineator.sby tests/formal/s1_gate_crc.sby \
-	  tests/formal/s1_gate_pair.sby tests/formal/paired_boxes.sv $(S1_GATE_DIR)/
+	cp tests/formal/s1_gate_delineator.sby tests/formal/s1_gate_crc.sby tests/formal/s1_gate_pair.sby \
+	  tests/formal/paired_boxes.sv $(S1_GATE_DIR)/
 	$(call patched_copy,s1_gate,down_delineator.sv,mutant_98_s1_gate_reset,down_delineator_mutant)
 	$(call patched_copy,s1_gate,down_delineator.sv,down_delineator_unoffered_word)
 	patch --quiet --forward --reject-file=- -o - $(S1_GATE_DIR)/down_delineator_unoffered_word.sv \
@@ -97,11 +98,6 @@ formal-s1-gate:
 	$(call patched_copy,s1_gate,dpp_crc_checker.sv,dpp_crc_checker_unqualified_length)
 	$(call patched_copy,s1_gate,tunnel_builder.sv,tunnel_builder_empty_head)
 
-	@# Mutant at the delineator's ports, every bit in every cycle
-	@$(call file_list,s1_gate/rtl.f,$(RTL) tb/models/ICGx1_ASAP7_75t_R.v tests/formal/kit_boxes.sv)
-	@$(call file_list,s1_gate/delineator.f,$(S1_GATE_DIR)/mutant_98_s1_gate_reset.sv tests/formal/s1_gate_reset.sv)
-	@$(call run_sby,s1_gate,s1_gate_reset,,FAIL,word_same)
-
 	@# Delineator beside its mutated copy
 	@$(call file_list,s1_gate/delineator_proof.f,rtl/down_delineator.sv $(S1_GATE_DIR)/mutant_98_s1_gate_reset.sv \
 	  $(S1_GATE_DELINEATOR))
@@ -109,6 +105,7 @@ formal-s1-gate:
 	  $(S1_GATE_DIR)/unoffered_word_mutant.sv $(S1_GATE_DELINEATOR))
 	$(call s1_gate_netlist,delineator_proof,s1_gate_delineator)
 	$(call s1_gate_netlist,delineator_fault,s1_gate_delineator)
+	@$(call run_sby,s1_gate,s1_gate_delineator,every_bit,FAIL,word_every_bit)
 	@$(call run_sby,s1_gate,s1_gate_delineator,proof,PASS)
 	@$(call run_sby,s1_gate,s1_gate_delineator,unoffered_word,FAIL,word_valid_same)
 
@@ -126,8 +123,8 @@ formal-s1-gate:
 	  $(S1_GATE_DIR)/tunnel_builder_empty_head.sv $(S1_GATE_BOXES) tests/formal/s1_gate_pair.sv)
 	$(call s1_gate_netlist,pair_proof,s1_gate_pair,--blackboxed-module thermal_sensor --blackboxed-module down_delineator)
 	$(call s1_gate_netlist,pair_fault,s1_gate_pair,--blackboxed-module thermal_sensor --blackboxed-module down_delineator)
-	@$(call run_sby,s1_gate,s1_gate_pair,proof,PASS)
 	@$(call run_sby,s1_gate,s1_gate_pair,empty_head,FAIL,lanes_same)
+	@$(call run_sby,s1_gate,s1_gate_pair,proof,PASS)
 
 # SIDE-BY-SIDE SIMULATION
 # Random traffic with frequent core resets, the adapter beside its copy with the mutated delineator, every output

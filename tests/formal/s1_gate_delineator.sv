@@ -80,6 +80,12 @@ module s1_gate_delineator
     .down_framing_errors (down_framing_errors[1])
   );
 
+  // EVERY OUTPUT BIT
+  // Only the bounded run on the mutant keeps this one, which must fail.
+  always_comb begin
+    word_every_bit : assert (word[0] == word[1]);
+  end
+
   // OUTPUTS UNDER THEIR VALIDS
   always_comb begin
     word_valid_same : assert (word_valid[0] == word_valid[1]);

@@ -169,6 +169,10 @@ module s1_gate_pair
     return agree;
   endfunction
 
+  function automatic logic queued_agree(delineated_word_t a, delineated_word_t b, logic [3:0] a_ports, logic [3:0] b_ports);
+    return words_agree(a, b) && a_ports == b_ports;
+  endfunction
+
   // DELINEATOR OUTPUTS
   // Both delineators are cut, and their outputs agree where the delineator's own proof shows them to agree.
   always_comb begin
@@ -230,16 +234,16 @@ module s1_gate_pair
                              && {1'b0, u_original.u_encapsulator.u_skid_fifo.write_pointer}
                                 == ((queue_end >= 5'd14) ? queue_end - 5'd14 : queue_end));
     if (u_original.u_encapsulator.u_skid_fifo.staged_valid) begin
-      staged_same : assert (words_agree(u_original.u_encapsulator.u_skid_fifo.staged.word,
-                                        u_mutant.u_encapsulator.u_skid_fifo.staged.word)
-                            && u_original.u_encapsulator.u_skid_fifo.staged.piece_port
-                               == u_mutant.u_encapsulator.u_skid_fifo.staged.piece_port);
+      staged_same : assert (queued_agree(u_original.u_encapsulator.u_skid_fifo.staged.word,
+                                         u_mutant.u_encapsulator.u_skid_fifo.staged.word,
+                                         u_original.u_encapsulator.u_skid_fifo.staged.piece_port,
+                                         u_mutant.u_encapsulator.u_skid_fifo.staged.piece_port));
     end
     if (u_original.u_encapsulator.u_skid_fifo.head_valid) begin
-      head_same : assert (words_agree(u_original.u_encapsulator.u_skid_fifo.head_entry.word,
-                                      u_mutant.u_encapsulator.u_skid_fifo.head_entry.word)
-                          && u_original.u_encapsulator.u_skid_fifo.head_entry.piece_port
-                             == u_mutant.u_encapsulator.u_skid_fifo.head_entry.piece_port);
+      head_same : assert (queued_agree(u_original.u_encapsulator.u_skid_fifo.head_entry.word,
+                                       u_mutant.u_encapsulator.u_skid_fifo.head_entry.word,
+                                       u_original.u_encapsulator.u_skid_fifo.head_entry.piece_port,
+                                       u_mutant.u_encapsulator.u_skid_fifo.head_entry.piece_port));
     end
   end
 
@@ -252,10 +256,10 @@ module s1_gate_pair
 
     always_comb begin
       if (place < u_original.u_encapsulator.u_skid_fifo.held) begin
-        entry_same : assert (words_agree(u_original.u_encapsulator.u_skid_fifo.entries[i].stored.word,
-                                         u_mutant.u_encapsulator.u_skid_fifo.entries[i].stored.word)
-                             && u_original.u_encapsulator.u_skid_fifo.entries[i].stored.piece_port
-                                == u_mutant.u_encapsulator.u_skid_fifo.entries[i].stored.piece_port);
+        entry_same : assert (queued_agree(u_original.u_encapsulator.u_skid_fifo.entries[i].stored.word,
+                                          u_mutant.u_encapsulator.u_skid_fifo.entries[i].stored.word,
+                                          u_original.u_encapsulator.u_skid_fifo.entries[i].stored.piece_port,
+                                          u_mutant.u_encapsulator.u_skid_fifo.entries[i].stored.piece_port));
       end
     end
   end
