@@ -64,8 +64,9 @@ formal-up-buffer:
 # The mutant (rtl/clock_gate.sv:13 at u_down_delineator.u_s1_gate) only changes what stage 1 holds after a reset, so
 # the runs show that nothing a reset leaves behind is read. Every clock gate becomes the enable of its flops, and
 # every register pair without a qualified assertion in the harness is asserted equal. The delineator is proved beside
-# its mutated copy with the CRC-32 checker cut, the checker is proved on the inputs that the delineator gives it, and
-# the adapter is proved with both delineators cut to outputs that agree as the first proof shows. The bounded run on
+# its mutated copy with the CRC-32 checker cut, the checker is proved on the inputs that the delineator gives it, the
+# tunnel builder on head words that agree as the skid FIFO keeps them, and the adapter with its delineators and tunnel
+# builders cut to outputs that agree as those proofs show. The bounded run on
 # every bit of the mutant's delineated word must still fail, so that the proofs keep speaking for a mutant that shows
 # at the delineator's ports.
 S1_GATE_DIR := $(FORMAL_DIR)/s1_gate
@@ -73,6 +74,9 @@ S1_GATE_BOXES := tests/formal/kit_boxes.sv tests/formal/clock_gate_box.sv
 S1_GATE_DELINEATOR := rtl/crc_pkg.sv rtl/delineated_pkg.sv rtl/header_checker.sv rtl/clock_gate.sv \
                       tests/formal/clock_gate_box.sv tests/formal/crc_checker_box.sv tests/formal/s1_gate_delineator.sv
 S1_GATE_CRC := rtl/crc_pkg.sv rtl/clock_gate.sv tests/formal/clock_gate_box.sv tests/formal/s1_gate_crc.sv
+S1_GATE_BUILDER := rtl/crc_pkg.sv rtl/delineated_pkg.sv rtl/clock_gate.sv tests/formal/clock_gate_box.sv \
+                   tests/formal/s1_gate_builder.sv
+S1_GATE_CUTS := --blackboxed-module thermal_sensor --blackboxed-module down_delineator --blackboxed-module tunnel_builder
 
 # Netlist of a harness: $(1) name, $(2) top, $(3) reader options. Box pairs are made only where the design has boxes.
 define s1_gate_netlist
@@ -88,8 +92,8 @@ endef
 
 formal-s1-gate:
 	mkdir -p $(S1_GATE_DIR)
-	cp tests/formal/s1_gate_delineator.sby tests/formal/s1_gate_crc.sby tests/formal/s1_gate_pair.sby \
-	  tests/formal/paired_boxes.sv $(S1_GATE_DIR)/
+	cp tests/formal/s1_gate_delineator.sby tests/formal/s1_gate_crc.sby tests/formal/s1_gate_builder.sby \
+	  tests/formal/s1_gate_pair.sby tests/formal/paired_boxes.sv $(S1_GATE_DIR)/
 	$(call patched_copy,s1_gate,down_delineator.sv,mutant_98_s1_gate_reset,down_delineator_mutant)
 	$(call patched_copy,s1_gate,down_delineator.sv,down_delineator_unoffered_word)
 	patch --quiet --forward --reject-file=- -o - $(S1_GATE_DIR)/down_delineator_unoffered_word.sv \
@@ -97,6 +101,7 @@ formal-s1-gate:
 	  > $(S1_GATE_DIR)/unoffered_word_mutant.sv
 	$(call patched_copy,s1_gate,dpp_crc_checker.sv,dpp_crc_checker_unqualified_length)
 	$(call patched_copy,s1_gate,tunnel_builder.sv,tunnel_builder_empty_head)
+	$(call patched_copy,s1_gate,skid_fifo.sv,skid_fifo_head_from_empty_queue)
 
 	@# Delineator beside its mutated copy
 	@$(call file_list,s1_gate/delineator_proof.f,rtl/down_delineator.sv $(S1_GATE_DIR)/mutant_98_s1_gate_reset.sv \
@@ -117,13 +122,21 @@ formal-s1-gate:
 	@$(call run_sby,s1_gate,s1_gate_crc,proof,PASS)
 	@$(call run_sby,s1_gate,s1_gate_crc,unqualified_length,FAIL,term_same)
 
-	@# Adapter with both delineators cut
+	@# Tunnel builder on the skid FIFO's head words
+	@$(call file_list,s1_gate/builder_proof.f,rtl/tunnel_builder.sv $(S1_GATE_BUILDER))
+	@$(call file_list,s1_gate/builder_fault.f,$(S1_GATE_DIR)/tunnel_builder_empty_head.sv $(S1_GATE_BUILDER))
+	$(call s1_gate_netlist,builder_proof,s1_gate_builder)
+	$(call s1_gate_netlist,builder_fault,s1_gate_builder)
+	@$(call run_sby,s1_gate,s1_gate_builder,proof,PASS)
+	@$(call run_sby,s1_gate,s1_gate_builder,empty_head,FAIL,lanes_same)
+
+	@# Adapter with its delineators and tunnel builders cut
 	@$(call file_list,s1_gate/pair_proof.f,$(RTL) $(S1_GATE_BOXES) tests/formal/s1_gate_pair.sv)
-	@$(call file_list,s1_gate/pair_fault.f,$(filter-out rtl/tunnel_builder.sv,$(RTL)) \
-	  $(S1_GATE_DIR)/tunnel_builder_empty_head.sv $(S1_GATE_BOXES) tests/formal/s1_gate_pair.sv)
-	$(call s1_gate_netlist,pair_proof,s1_gate_pair,--blackboxed-module thermal_sensor --blackboxed-module down_delineator)
-	$(call s1_gate_netlist,pair_fault,s1_gate_pair,--blackboxed-module thermal_sensor --blackboxed-module down_delineator)
-	@$(call run_sby,s1_gate,s1_gate_pair,empty_head,FAIL,lanes_same)
+	@$(call file_list,s1_gate/pair_fault.f,$(filter-out rtl/skid_fifo.sv,$(RTL)) \
+	  $(S1_GATE_DIR)/skid_fifo_head_from_empty_queue.sv $(S1_GATE_BOXES) tests/formal/s1_gate_pair.sv)
+	$(call s1_gate_netlist,pair_proof,s1_gate_pair,$(S1_GATE_CUTS))
+	$(call s1_gate_netlist,pair_fault,s1_gate_pair,$(S1_GATE_CUTS))
+	@$(call run_sby,s1_gate,s1_gate_pair,empty_queue,FAIL,head_same)
 	@$(call run_sby,s1_gate,s1_gate_pair,proof,PASS)
 
 # SIDE-BY-SIDE SIMULATION

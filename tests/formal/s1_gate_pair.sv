@@ -264,18 +264,30 @@ module s1_gate_pair
     end
   end
 
-  // TUNNEL BUILDER, LANE PACKER AND BUFFER
+  // TUNNEL BUILDER
+  // Both builders are cut. Their inputs must agree as the builder's own proof assumes, the head word by head_same
+  // above, and their outputs then agree as it shows.
   always_comb begin
-    if (u_original.u_encapsulator.u_tunnel_builder.lanes_valid) begin
-      lanes_same : assert ({u_original.u_encapsulator.u_tunnel_builder.lanes, u_original.u_encapsulator.u_tunnel_builder.lanes_end,
-                            u_original.u_encapsulator.u_tunnel_builder.lanes_tunnel_open,
-                            u_original.u_encapsulator.u_tunnel_builder.lanes_packet_open,
-                            u_original.u_encapsulator.u_tunnel_builder.lanes_inside}
-                           == {u_mutant.u_encapsulator.u_tunnel_builder.lanes, u_mutant.u_encapsulator.u_tunnel_builder.lanes_end,
-                               u_mutant.u_encapsulator.u_tunnel_builder.lanes_tunnel_open,
-                               u_mutant.u_encapsulator.u_tunnel_builder.lanes_packet_open,
-                               u_mutant.u_encapsulator.u_tunnel_builder.lanes_inside});
+    builder_inputs_same : assert ({u_original.u_encapsulator.head_valid, u_original.u_encapsulator.replay_pending,
+                                   u_original.u_encapsulator.lanes_taken, u_original.hopid_port0, u_original.hopid_port1}
+                                  == {u_mutant.u_encapsulator.head_valid, u_mutant.u_encapsulator.replay_pending,
+                                      u_mutant.u_encapsulator.lanes_taken, u_mutant.hopid_port0, u_mutant.hopid_port1});
+    builder_agree : assume ({u_original.u_encapsulator.head_read, u_original.u_encapsulator.lanes_valid,
+                             u_original.u_encapsulator.builder_busy, u_original.u_encapsulator.burst_continues}
+                            == {u_mutant.u_encapsulator.head_read, u_mutant.u_encapsulator.lanes_valid,
+                                u_mutant.u_encapsulator.builder_busy, u_mutant.u_encapsulator.burst_continues});
+    if (u_original.u_encapsulator.lanes_valid) begin
+      lanes_agree : assume ({u_original.u_encapsulator.lanes, u_original.u_encapsulator.lanes_end,
+                             u_original.u_encapsulator.lanes_tunnel_open, u_original.u_encapsulator.lanes_packet_open,
+                             u_original.u_encapsulator.lanes_inside}
+                            == {u_mutant.u_encapsulator.lanes, u_mutant.u_encapsulator.lanes_end,
+                                u_mutant.u_encapsulator.lanes_tunnel_open, u_mutant.u_encapsulator.lanes_packet_open,
+                                u_mutant.u_encapsulator.lanes_inside});
     end
+  end
+
+  // LANE PACKER AND BUFFER
+  always_comb begin
     if (u_original.u_encapsulator.u_lane_packer.down_write_valid) begin
       write_data_same : assert (u_original.u_encapsulator.u_lane_packer.down_write_data
                                 == u_mutant.u_encapsulator.u_lane_packer.down_write_data);
