@@ -75,7 +75,7 @@ S1_GATE_DELINEATOR := rtl/crc_pkg.sv rtl/delineated_pkg.sv rtl/header_checker.sv
                       tests/formal/clock_gate_box.sv tests/formal/crc_checker_box.sv tests/formal/s1_gate_delineator.sv
 S1_GATE_CRC := rtl/crc_pkg.sv rtl/clock_gate.sv tests/formal/clock_gate_box.sv tests/formal/s1_gate_crc.sv
 S1_GATE_BUILDER := rtl/crc_pkg.sv rtl/delineated_pkg.sv rtl/clock_gate.sv tests/formal/clock_gate_box.sv \
-                   tests/formal/s1_gate_builder.sv
+                   tests/formal/s1_gate_words_pkg.sv tests/formal/s1_gate_builder.sv
 S1_GATE_CUTS := --blackboxed-module thermal_sensor --blackboxed-module down_delineator --blackboxed-module tunnel_builder
 
 # Netlist of a harness: $(1) name, $(2) top, $(3) reader options. Box pairs are made only where the design has boxes.
@@ -131,9 +131,11 @@ formal-s1-gate:
 	@$(call run_sby,s1_gate,s1_gate_builder,empty_head,FAIL,lanes_same)
 
 	@# Adapter with its delineators and tunnel builders cut
-	@$(call file_list,s1_gate/pair_proof.f,$(RTL) $(S1_GATE_BOXES) tests/formal/s1_gate_pair.sv)
+	@$(call file_list,s1_gate/pair_proof.f,$(RTL) $(S1_GATE_BOXES) tests/formal/s1_gate_words_pkg.sv \
+	  tests/formal/s1_gate_pair.sv)
 	@$(call file_list,s1_gate/pair_fault.f,$(filter-out rtl/skid_fifo.sv,$(RTL)) \
-	  $(S1_GATE_DIR)/skid_fifo_head_from_empty_queue.sv $(S1_GATE_BOXES) tests/formal/s1_gate_pair.sv)
+	  $(S1_GATE_DIR)/skid_fifo_head_from_empty_queue.sv $(S1_GATE_BOXES) tests/formal/s1_gate_words_pkg.sv \
+	  tests/formal/s1_gate_pair.sv)
 	$(call s1_gate_netlist,pair_proof,s1_gate_pair,$(S1_GATE_CUTS))
 	$(call s1_gate_netlist,pair_fault,s1_gate_pair,$(S1_GATE_CUTS))
 	@$(call run_sby,s1_gate,s1_gate_pair,empty_queue,FAIL,head_same)

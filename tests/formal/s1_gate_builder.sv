@@ -1,6 +1,7 @@
 // Two copies of the tunnel builder whose head words agree only in the fields that the skid FIFO keeps equal.
 module s1_gate_builder
   import delineated_pkg::*;
+  import s1_gate_words_pkg::*;
 (
   input  logic             clk,
   input  logic             reset,
@@ -38,23 +39,6 @@ module s1_gate_builder
     .replay_pending (replay_pending), .lanes_taken (lanes_taken), .lanes_valid (lanes_valid[1]), .lanes (lanes[1]),
     .lanes_end (lanes_end[1]), .lanes_tunnel_open (lanes_tunnel_open[1]), .lanes_packet_open (lanes_packet_open[1]),
     .lanes_inside (lanes_inside[1]), .busy (busy[1]), .burst_continues (burst_continues[1]));
-
-  function automatic logic words_agree(delineated_word_t a, delineated_word_t b);
-    logic agree;
-    agree = {a.data, a.port, a.last_word, a.count, a.phase, a.open_length, a.chunk_at_end, a.chunk_first,
-             a.chunk_last, a.chunk_length, a.fill_before}
-            == {b.data, b.port, b.last_word, b.count, b.phase, b.open_length, b.chunk_at_end, b.chunk_first,
-                b.chunk_last, b.chunk_length, b.fill_before};
-    for (int s = 0; s < 4; s++) begin
-      agree &= a.pieces[s].valid == b.pieces[s].valid;
-      agree &= s != 2 || a.pieces[s].header == b.pieces[s].header;
-      if (a.pieces[s].valid) begin
-        agree &= a.pieces[s] == b.pieces[s];
-      end
-    end
-    return agree;
-  endfunction
-
 
   always_comb begin
     if (head_valid) begin

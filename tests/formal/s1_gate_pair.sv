@@ -1,6 +1,7 @@
 // Two copies of the adapter whose delineators are cut, in functional mode on the same inputs from a start of zeros.
 module s1_gate_pair
   import delineated_pkg::*;
+  import s1_gate_words_pkg::*;
 (
   input clk,
   input rst_n,
@@ -153,22 +154,6 @@ module s1_gate_pair
   // ==========================================================================
   // Every other register of the two copies is asserted equal by the netlist step. These hold what a reset loaded,
   // or a field that the delineator leaves free, and must agree wherever they are read.
-  function automatic logic words_agree(delineated_word_t a, delineated_word_t b);
-    logic agree;
-    agree = {a.data, a.port, a.last_word, a.count, a.phase, a.open_length, a.chunk_at_end, a.chunk_first,
-             a.chunk_last, a.chunk_length, a.fill_before}
-            == {b.data, b.port, b.last_word, b.count, b.phase, b.open_length, b.chunk_at_end, b.chunk_first,
-                b.chunk_last, b.chunk_length, b.fill_before};
-    for (int s = 0; s < 4; s++) begin
-      agree &= a.pieces[s].valid == b.pieces[s].valid;
-      agree &= s != 2 || a.pieces[s].header == b.pieces[s].header;
-      if (a.pieces[s].valid) begin
-        agree &= a.pieces[s] == b.pieces[s];
-      end
-    end
-    return agree;
-  endfunction
-
   function automatic logic queued_agree(delineated_word_t a, delineated_word_t b, logic [3:0] a_ports, logic [3:0] b_ports);
     return words_agree(a, b) && a_ports == b_ports;
   endfunction
