@@ -493,13 +493,15 @@ it caught 28 and 17. Two of its five survivors are now caught, and three stand:
   under any input and any reader that reads only while the buffer is not empty, so the mutant changes no output.
   A word without a credit is refused before the buffer, and the credits owed, granted, held by the switch and
   taken by words not yet written always add up to the buffer's free words.
-- ``rtl/clock_gate.sv:13``, reset stuck at 0 in the enable of ``u_down_delineator.u_s1_gate``. The stage 1 data
-  flops then keep their word through a reset instead of loading the port. They are read only while ``s1_valid`` is
-  high, but the stage 2 and stage 3 gates also open during a reset and copy them. After a reset of two cycles or
-  more with ``west_rx_valid`` low, the delineator's ``word`` and the port fields of its link command and header
-  packet events differ in cycles where their valid bits are low, and so do fields of a piece whose own valid bit is
-  low in a valid word. Whether that reaches a port of the adapter is still open. Neither a proof nor a port test
-  was found.
+- ``rtl/clock_gate.sv:13``, the stage 1 gate mutant, with the reset term stuck at 0 in the enable of
+  ``u_down_delineator.u_s1_gate`` (98 in run r012's draw, 105 in the current one). The stage 1 data flops then keep
+  their word through a reset instead of loading the port, and the stage 2 and stage 3 gates copy them during the
+  reset. After a reset of two cycles or more with ``west_rx_valid`` low, the delineator's ``word`` and the fields of
+  its events differ in cycles where their valid bits are low, and so do fields of a piece whose own valid bit is low
+  in a valid word. ``make formal-s1-gate`` proves that every output of the delineator agrees with the RTL's under its
+  own valid bit, and that the tunnel builder's lanes agree wherever its head words do. That the rest of the adapter
+  reads what differs only where it agrees is the one step still undecided (see Proofs). A side-by-side simulation of
+  4 million cycles with 35,962 core resets found no difference at the ports.
 
 Sign-off's check on ``574190d`` passed its bars and left three more survivors. Two are now caught by new phases
 of existing runs, and the third changes no output.
@@ -641,55 +643,175 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
      - k-induction
      - fails at step 1, as it must
      - 1 s
-   * - mutant 98
-     - the delineator beside its mutated copy, every output bit
-     - bounded, 12 steps
-     - fails at step 3
-     - 10 s
-   * - mutant 98
-     - the adapter beside itself
-     - bounded, 10 steps
-     - no difference
-     - 94 s
-   * - mutant 98
-     - the adapter beside a copy with a one-stage reset synchronizer (planted)
-     - bounded, 12 steps
-     - fails at step 3, as it must
-     - 48 s
-   * - mutant 98
-     - the adapter beside its mutated copy
+   * - stage 1 gate
+     - the delineator beside its mutated copy, every bit of ``word``
+     - bounded, 6 steps
+     - fails at step 2, as it must
+     - 1 s
+   * - stage 1 gate
+     - the delineator beside its mutated copy, each output under its own valid, CRC-32 checker cut
      - ABC pdr
+     - proved
+     - 148 s
+   * - stage 1 gate
+     - the same with stage 1 taken without an offered word, in both copies (planted)
+     - bounded, 8 steps
+     - fails at step 3 on ``word_valid_same``, as it must
+     - 2 s
+   * - stage 1 gate
+     - the CRC-32 checker beside itself, its inputs agreeing as the delineator gives them
+     - ABC pdr
+     - proved
+     - 64 s
+   * - stage 1 gate
+     - the same with the start length read in a word without a start (planted)
+     - bounded, 6 steps
+     - fails at step 3 on ``term_same``, as it must
+     - 2 s
+   * - stage 1 gate
+     - the tunnel builder beside itself, its head words agreeing as the skid FIFO keeps them
+     - ABC pdr
+     - proved
+     - 188 s
+   * - stage 1 gate
+     - the same with the tunnel builder taking an empty head (planted)
+     - bounded, 4 steps
+     - fails at step 1 on ``lanes_same``, as it must
+     - 2 s
+   * - stage 1 gate
+     - the adapter beside itself, delineators and tunnel builders cut to outputs that agree as proved, every port and
+       register
+     - k-induction, 1 step
      - undecided, time-out
-     - 30 min
+     - 20 min
+   * - stage 1 gate
+     - the same with the skid FIFO loading its head from an empty queue (planted)
+     - bounded, 6 steps
+     - fails at step 5 on ``head_same``, as it must
+     - 27 s
 
-The times are from ``make mutant-proofs`` at commit ``a4d1f59``, with other jobs on the machine, and those of the
-store error rows from ``make formal-store-errors`` at commit ``9f8dbd0``. A step is a cycle
-except in the runs of mutant 98, where both clocks are inputs and a core cycle takes at least two steps.
+The times are from ``make mutant-proofs`` at commit ``a4d1f59``, with other jobs on the machine, those of the
+store error rows from ``make formal-store-errors`` at commit ``9f8dbd0``, and those of the stage 1 gate from
+``make formal-s1-gate`` at commit ``93da860``. A step is a cycle.
 
-The proof of mutant 98 is the one run that fails, so the target fails. ABC's pdr stopped at its 30 minute limit in
-frame 3, and a run by hand with a 40 minute limit reached frame 18 without a result. ABC's ``dprove`` on the model
-that the proof writes, run by hand after ``&scorr``, merged only 1.3% of the two copies' registers and did not finish
-in 30 minutes. A bounded search of the same pair (the task ``search`` of ``s1_gate_pair.sby``, run by hand in
-``build/formal/s1_gate``) found no difference in its first 11 steps in 3 minutes, and its twelfth step did not finish
-in 17 minutes. Eleven steps are about five core cycles, too few for a word to reach a port of the adapter.
+The stage 1 gate mutant (``rtl/clock_gate.sv:13``) changes only what the delineator's stage flops hold when a reset
+ends, since its gate opens on ``west_rx_valid`` alone after the reset as before it. The runs set out to show that
+nothing a reset leaves behind is read, in four parts.
+
+- The delineator beside its mutated copy. Each output is compared under its own valid bit, each piece's fields under
+  the piece's valid bit, and the error counts always. The kind of the first start's piece is compared in every valid
+  word, since the skid FIFO reads it to decide a join. Harness flags record whether stage 1, stage 2 and stage 3
+  have loaded a taken word since the reset, and the stage registers must agree once loaded. The CRC-32 checker is cut,
+  and its inputs are compared under ``processed`` and the start under ``dpp_start``. A delineated word must also
+  follow a cycle with ``west_rx_ready`` high by two cycles.
+- The CRC-32 checker beside itself, on inputs that agree only where the first proof shows. Its running state may
+  differ after a reset until a payload's first word has stepped it.
+- The tunnel builder beside itself, on head words that agree while ``head_valid`` is high, in the fields that the
+  first proof shows to agree. Its output lanes must agree while ``lanes_valid`` is high.
+- The adapter beside itself, with its delineators and tunnel builders cut to free outputs that agree as the first
+  three proofs show, the delineated words coming two cycles after ``west_rx_ready`` was high. The skid FIFO's
+  entries, staging and head register, the packer's reservoir and write register and the down buffer's staged words
+  must agree where they are read, the queue must hold at most 8 words while ``west_rx_ready`` is high, and the
+  tunnel builders' inputs must agree as the builder's proof assumes.
+
+In each harness ``tests/formal/reg_pairs.py`` asserts every other register of the first copy equal to the second's,
+481 in the adapter, and ``tests/formal/*_qualified.txt`` lists the registers left to the harness. The delineator's
+proof assumes ``west_rx_ready`` equal in both copies, which the adapter's asserts. The adapter's assumes the
+delineators' outputs, whose CRC-32 error count the checker's proof covers, and the tunnel builders' outputs, and it
+asserts the builders' inputs. ``west_rx_ready`` reaches the delineator only through a flop, and the
+only path from a builder's outputs back to its inputs within a cycle starts at its flop ``lanes_valid``, so at the
+first cycle where an assertion of any run failed, that run's assumptions would still hold up to that cycle.
+Together the four cover the two complete adapters.
+
+The first three parts are proved. The adapter's step is undecided, so ``make formal-s1-gate`` and
+``make mutant-proofs`` fail. Its k-induction of one step ran into its 20 minute limit in the table's run. By hand, on
+the same harness, a second k-induction and ABC's pdr each ran into a 20 minute limit, pdr in frame 11. With the
+tunnel builders left in, the step's k-induction ran 21 minutes by hand, and pdr reached frame 25 in 25 minutes with
+29 of its properties proved. Before this harness, induction steps of 2 to 3 minutes each gave counterexamples, each
+fixed by a harness invariant (the queue's pointers, its bound from ``west_rx_ready``, and the kind of the first
+start's piece). What remains unproved is therefore that the units behind the delineator other than the tunnel
+builder (skid FIFO, lane packer, down buffer, east transmitter, header stores and regenerator) never read a value
+that a reset left in them, or a field that the delineator leaves free, in a way that reaches a port. With
+``scan_en`` free, as the earlier adapter pair had it, every gate opens on it, and the induction found a state in
+which one cycle of ``scan_en`` reloads the tunnel builder's lanes from an empty head. Functional mode holds
+``scan_en`` at 0.
+
+``make s1-gate-compare`` simulates the adapter beside its copy with the mutated delineator
+(``tests/s1_gate_compare_tb.sv``) and compares every output port in every cycle. The stimulus is random west bursts
+from the bench's packet builders, with junk bursts of framing symbols, cut bursts and words outside a burst, random
+east traffic with credits, random ``west_tx_ready`` and ``east_tx_credit``, and ring reads and writes every 20 to 40
+ring cycles. Core resets of 1 to 20 cycles start at random, with ``west_rx_valid`` high in 30% of their cycles and
+random data. It is evidence, not a proof.
+
+Each run compares 200,000 cycles, at the files of commit ``b5f151a``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 14 14 16 18 14
+
+   * - resets in 10,000 cycles
+     - runs
+     - cycles
+     - core resets
+     - with ``west_rx_valid`` low in 2 or more of their cycles
+     - west words taken within 20 cycles after a reset
+     - differences
+   * - 10
+     - 5
+     - 1,000,000
+     - 1,037
+     - 913
+     - 14,206
+     - 0
+   * - 30
+     - 5
+     - 1,000,000
+     - 2,966
+     - 2,593
+     - 39,976
+     - 0
+   * - 100
+     - 5
+     - 1,000,000
+     - 9,185
+     - 7,914
+     - 115,019
+     - 0
+   * - 300
+     - 5
+     - 1,000,000
+     - 22,774
+     - 19,785
+     - 238,162
+     - 0
+
+The planted copy, with stage 1 taken without an offered word, differs at cycle 40, 34 cycles after the first reset
+ends.
 
 The harnesses simplify the design as follows. Each simplification either allows more behaviour than the design has,
 which keeps a proof sound, or is named here.
 
-- The runs of mutant 25 and of the delineator alone hold ``scan_en`` at 0. The store error proof leaves it free, and
-  the adapter pair leaves the scan inputs free, the same in both copies.
-- Kit memories and the sensor are empty boxes whose outputs are free. In the runs of mutant 98 each box of the
-  mutated copy takes the original's outputs and checks that its own pins agree while the macro is enabled.
-- In the store error proof and the runs of mutant 25 every flop behind a clock gate is cut to a free value. In the runs of mutant 98
-  the gates are the project's model of the kit cell, a latch open while the clock is low, and Yosys turns every
-  clock and latch into logic of one global clock (``multiclock on``).
+- The runs of mutant 25 and of the stage 1 gate hold ``scan_en`` at 0, and the adapter's also ``scan_mode``, which is
+  functional mode. With ``scan_en`` high every gate opens, so flops behind a gate load in cycles where they otherwise
+  hold. The store error proof leaves ``scan_en`` free.
+- Kit memories and the sensor are empty boxes whose outputs are free. In the adapter's run each box of the second
+  copy takes the first copy's outputs and checks that its own pins agree while the macro is enabled.
+- In the store error proof and the runs of mutant 25 every flop behind a clock gate is cut to a free value. In the
+  stage 1 gate runs ``tests/formal/gate_enables.py`` makes each gate's enable the enable of its flops, which is what
+  the kit cell's latch gives when the enable comes from flops and inputs of the same clock.
+- In the adapter's stage 1 gate run ``ring_clk`` and ``clk`` step together. No register of the ring domain is left to
+  the harness, so each is asserted equal, and an edge of one clock alone keeps every assertion that both together
+  keep.
 - The regenerator's error flags are cut. Any set of the ten is allowed in any cycle, including sets that the header
   stores never raise, so the proof covers the count from the flags to the register and not the raising of the
   flags. The counter is the ring node's own module, driven by the regenerator, with a free clear.
 - The reader of the upstream buffer is any reader that reads only while the buffer is not empty. The RTL's own
   assertion ``read_when_empty`` checks the decapsulator for that in simulation.
-- The store error proof and the runs of mutant 25 start from any state with the reset high in the first cycle. The runs of mutant 98
-  start from zeros, as the mutant check does, and a read past the end of a small memory reads 0 in both copies.
+- The store error proof and the runs of mutant 25 start from any state with the reset high in the first cycle. The
+  stage 1 gate runs start from zeros, as the mutant check does, and a read past the end of a small memory reads 0 in
+  both copies.
+- The stage 1 gate runs remove the RTL's own assertions, which rely on traffic that the harnesses leave free. The
+  bench checks them.
 
 Array reads
 -----------
