@@ -141,12 +141,15 @@ What has been run
 Review row B2
 ~~~~~~~~~~~~~
 
-``eco/b2_resend_left.patch`` has run through the layout, both proofs, the fault case and the sign-off checks
-``frozen``, ``equiv``, ``slack``, ``electrical`` and ``routing`` on the database of run r014, with the flow of commit
-``e5e8e12``. Of the 313 points that the search listed, 274 differ in function and 39 come from pairing by name.
-Three patched nets on five release pins mended all of them, with 63 cells added and 3 removed. Sign-off read setup
-at +16.1 ps and hold at +9.4 ps, and every check that was run passed. The record "Run r014: the B2 patch as a
-functional ECO" in ``runs/`` gives the points, the figures and what was not run.
+``eco/b2_resend_left.patch`` is release 1.2. In run r017, ``make signoff`` from a clean checkout rebuilt release
+1.1's layout, took the patch through the layout, both proofs and the ECO's sign-off, and ran the own checks on both
+layouts. Of the 313 points that the search listed, 274 differ in function and 39 come from pairing by name. Three
+patched nets on five release pins mended all of them, with 63 cells added and 3 removed, and no release cell moved
+or resized. Both sign-off runs gave SIGNOFF PASS, setup at SS went from +23.4 to +16.1 ps and hold at FF stayed at
++9.4 ps, and the own checks passed 7 of 7 on each layout, the scan shift simulation included. Run r018 signed the
+same layout off again with the bench groups of review rows E1 and E3 (SIGNOFF PASS, 29 checks with the lock). The
+record "Runs r016 to r018" in ``runs/`` gives the figures, the run times and what was not checked. The record "Run
+r014: the B2 patch as a functional ECO" gives the first run of the patch, which found the cone search's fault.
 
 Stand-in change
 ~~~~~~~~~~~~~~~

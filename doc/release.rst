@@ -4,6 +4,56 @@ Releases
 Each release is named by its commit, whose ``make signoff`` from a clean checkout gives its figures. The views of a
 release are built by ``make handoff`` from that commit.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed layout with the functional ECO for review row B2, at commit ``b1ed07a``. The
+release's RTL and scripts are those of 1.1. The change is the RTL patch ``eco/b2_resend_left.patch`` and the bench patch
+``eco/b2_bench.patch``, which ``make`` applies to copies, and the ECO scripts take it onto 1.1's routed database
+(``doc/eco.rst``). Its figures are those of runs r017 and r018 (``runs/r017_release_1_2.rst``). Run r017 is ``make
+signoff`` from a clean checkout with an empty build folder, which rebuilt release 1.1 to the digit and then the ECO.
+Both ``signoff run`` calls gave SIGNOFF PASS, 27 checks for 1.1's layout and 28 for the ECO's, and both own-check runs
+passed 7 of 7. Run r018 signed the same ECO layout off again with the bench groups of review rows E1 and E3 added:
+SIGNOFF PASS on 29 checks, the lock included, and its figures are the ECO's rows of ``runs/signoff.csv``. ``signoff run
+--release`` on r017's build, from the project folder, gives SIGNOFF PASS on 29 checks for the release's configuration
+and for the ECO's, the lock and the record included. The block is still not signed off, because ``make mutant-proofs``
+leaves the proof for one mutant survivor undecided after three attempts. The views are built by ``make handoff-eco`` and
+read back by ``make handoff-readback-eco``, into ``build/eco/handoff``, with the same contents as release 1.1's.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- A resend counts as sent once the ``west_tx`` word that holds its last byte has been taken, and until then the
+  overdue release does not take the retrying port's oldest copy. No copy released at its ``REPLAY_TIMEOUT`` is
+  resent, however long ``west_tx`` stalls, so the interface note's rule on ``REPLAY_TIMEOUT`` for this case is gone
+  (review row B2, counterexample 20 of the protocol model).
+- Seven registers and 56 other cells were added in gaps of 1.1's layout, three unread cells were removed, and no
+  release cell moved or changed size. The clock tree, the power grid, the macros and the pins are 1.1's.
+- The bench's retry run gained three groups: a sweep of 578 stalls around the copy's timeout, two resends stalled
+  past the timeout (row E1), and an LRTY that waits for a packet behind it (row E3). Each fails on 1.1's RTL.
+- Proofs show that mutant 91's extra loads change no output of the up delineator that the header store reads, and
+  that the header store ignores those outputs while their valid is low (``make formal-hp-position``).
+
+Figures
+~~~~~~~
+
+Setup +16.1 ps at SS in ``func`` (1.1: +23.4), +154.6 at TT and +210.4 at FF; hold +9.4 ps at FF, as in 1.1; ``clk``
+port skew 14.1 ps at SS; clock-pin slew 40.3 ps at TT, at a new register; SRAM leads 18.3 to 36.3 ps; IR drop 1.64%
+on ``VDD``, 1.57% on ``VSS`` and 0.16% on ``VDD_SENSOR``; 182.0 mW at SS (an estimate for the SRAMs); 0 DRC markers
+judged, LVS 7 of 7, 0 router violations; 66,207 placed cells; the frozen check 11 of 11. Latency, throughput and
+the outline are 1.1's.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAMs' and the sensor's timing views are typical only, so paths through them are estimates, and the ``ir``
+  check's SRAM power is pessimistic, as in release 1.1.
+- Sign-off's DRC deck runs on 98 of the die's 486 windows.
+- A copy held for a resend through a stall of 2^24 cycles (13.4 ms) or more looks new again to the timer's modulo
+  compare (regenerator note).
+- Utilization at placement is 1.1's 53.86% against at most 54%, and the ECO's cells add 0.01 points.
+- The protocol models leave out what the plan's protocol model section lists.
+
 Release 1.1
 -----------
 

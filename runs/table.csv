@@ -11,3 +11,6 @@ r011,ec38e74,routed; sign-off stopped during drc,slack check passed,0.0,not read
 r012,a286fd2,routed and signed off (command PASS; own clock report FAIL),+12.4,0.0,+11.6,0 short of tracks,0,67008,10686,266.274 x 177.39,ECO stage repairs slew; SIGNOFF PASS 27 of 27; own checks 6 of 7 (3 SRAM leads under 15 ps); utilization 53.99% at placement
 r013,35766b0,routed and signed off (command PASS; own scan walk FAIL),+23.4,0.0,+9.4,0 short of tracks,0,66147,10720,266.274 x 177.39,SRAM leads measured and corrected in the ECO stage (all 20 in 18.3 to 36.3 ps); STORE_ERRORS takes every event; own scan walk stopped at a clock inverter on chain 6
 r014,c94f40f,routed and signed off (command PASS; own checks 7 of 7),+23.4,0.0,+9.4,0 short of tracks,0,66147,10720,266.274 x 177.39,release 1.1; layout equal to r013's; SIGNOFF PASS 27 of 27; utilization 53.86% at placement; clk port skew 14.0 ps at SS
+r016,2dcc119,routed and signed off for release 1.1 (command PASS; own checks 7 of 7); ECO's sign-off FAIL on record only,+23.4,0.0,+9.4,0 short of tracks,0,66147,10720,266.274 x 177.39,release 1.1 rebuilt to the digit; the ECO's figures had no row in runs/signoff.csv since --record reached only the release's run
+r017,1358379,routed and signed off; ECO signed off (command PASS on both; own checks 7 of 7 on both),+16.1,0.0,+9.4,0 short of tracks,0,66207,10726,266.274 x 177.39,release 1.1 (+23.4 ps setup) and the B2 functional ECO on it: 63 cells added and 3 removed; views of both read back
+r018,238bbe7,the ECO's layout of r017 signed off again (command PASS 29 of 29 with the lock; own checks 7 of 7),+16.1,0.0,+9.4,0 short of tracks,0,66207,10726,266.274 x 177.39,bench groups of review rows E1 and E3 added to the ECO's bench patch; figures recorded in runs/signoff.csv; release 1.2
