@@ -6,7 +6,10 @@ east and north edges and its supplies on M9 bump pads. This note gives what the 
 and time it. The ports' behaviour is in the interface note, and the plan gives the floorplan and clocking.
 
 Every figure below is release 1.1's, from run r014 (commit ``c94f40f``), unless a row names another run. Figures
-that rest on the typical-only SRAM and sensor views are marked as estimates.
+that rest on the typical-only SRAM and sensor views are marked as estimates. Release 1.2 (commit ``b1ed07a``, runs
+r017 and r018) keeps release 1.1's layout, pins, keep-outs, supplies, clocks and budgets. It differs only in the
+timing views' minimum period and in three scan chains, as those sections say. Its views are written by
+``make handoff-eco`` to ``build/eco/handoff``.
 
 Views
 -----
@@ -66,6 +69,8 @@ and the pin table (``runs/r014_handoff_readback.rst``). Two of its findings matt
 - The SS timing view gives ``clk`` a minimum period of 789.45 ps, from the flow's own extraction, whose worst setup
   path at SS has +10.6 ps. Sign-off, on its extraction, met 800 ps with +23.4 ps. A chip timer that checks the
   view's minimum period therefore finds ``clk`` met by 10.6 ps. The view of release 1.0 (run r012) gave 799.06 ps.
+  Release 1.2's SS view gives 791.92 ps and its FF view 470.31 ps (run r017), since the flow's extraction of the
+  ECO's layout has +8.1 ps at SS, where sign-off has +16.1 ps.
 - At the ``clk`` outputs the timing views read 11 to 25 ps less slack than the block's own netlist and parasitics,
   so they err on the safe side there. At the inputs both agree within 1.1 ps.
 
@@ -351,3 +356,7 @@ them from the release in use.
      - ``ring_clk``
      - 110
      - inverted
+
+In release 1.2 the ECO's seven registers join chains 5, 12 and 14. Chain 5 then has 926 flops and returns its
+pattern as shifted in, and chains 12 and 14 have 929 flops each and return it inverted. The other chains are as in
+the table (own scan check of run r017).
