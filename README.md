@@ -106,6 +106,7 @@ The project needs these installed tools:
 | `rtl/` | hand-written SystemVerilog, one module per file |
 | `tb/` | reference model and self-checking testbench; `tb/models/` simulation models of the SRAMs, clock gate and sensor |
 | `model/` | Murphi protocol models |
+| `eco/` | the RTL and bench patches of the functional ECO, release 1.2 (`doc/eco.rst`) |
 | `constraints/` | one SDC a mode |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, finish, GDS, view and picture scripts |
 | `tools/` | everything that names the four tools |
