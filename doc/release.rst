@@ -16,9 +16,10 @@ Both ``signoff run`` calls gave SIGNOFF PASS, 27 checks for 1.1's layout and 28 
 passed 7 of 7. Run r018 signed the same ECO layout off again with the bench groups of review rows E1 and E3 added:
 SIGNOFF PASS on 29 checks, the lock included, and its figures are the ECO's rows of ``runs/signoff.csv``. ``signoff run
 --release`` on r017's build, from the project folder, gives SIGNOFF PASS on 29 checks for the release's configuration
-and for the ECO's, the lock and the record included. The block is still not signed off, because ``make mutant-proofs``
-leaves the proof for one mutant survivor undecided after three attempts. The views are built by ``make handoff-eco`` and
-read back by ``make handoff-readback-eco``, into ``build/eco/handoff``, with the same contents as release 1.1's.
+and on 30 for the ECO's, the lock and the record included. The block is still not signed off, because ``make
+mutant-proofs`` leaves the proof for one mutant survivor undecided after three attempts. The views are built by ``make
+handoff-eco`` and read back by ``make handoff-readback-eco``, into ``build/eco/handoff``, with the same contents as
+release 1.1's.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~

@@ -155,6 +155,6 @@ Release bars
 From the project folder on r017's build, after the ECO's rows were recorded (commit ``b1ed07a``)::
 
     SIGNOFF PASS usb3_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    ECO_BARS_LINE
+    SIGNOFF PASS usb3_adapter_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release's record compared 34 figures with ``runs/signoff.csv`` and the ECO's 36, each within 2%.
+The release's record check compared 34 figures with ``runs/signoff.csv`` and the ECO's 38 items, each within 2%.

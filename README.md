@@ -14,10 +14,10 @@ clean checkout and an empty build folder (run r017, `runs/r017_release_1_2.rst`)
 then the ECO: SIGNOFF PASS on 27 checks for release 1.1's layout and on 28 for the ECO's, and `make own-signoff` and
 `make own-signoff-eco` pass 7 of 7 each. Run r018 signed the ECO's layout off again with two more bench groups: SIGNOFF
 PASS on 29 checks, the lock included. `signoff run --release` on that build, from the project folder, gives SIGNOFF PASS
-on 29 checks for each configuration, the lock and the record included. One item stays open, so the block is not signed
-off: `make mutant-proofs` does not decide the proof for one mutant survivor after three attempts (see the open items).
-Release 1.1 is commit `c94f40f` (run r014) and release 1.0 is commit `a286fd2` (run r012). What each release holds and
-its known limitations are in `doc/release.rst`.
+on 29 checks for the release's configuration and on 30 for the ECO's, the lock and the record included. One item stays
+open, so the block is not signed off: `make mutant-proofs` does not decide the proof for one mutant survivor after three
+attempts (see the open items). Release 1.1 is commit `c94f40f` (run r014) and release 1.0 is commit `a286fd2` (run
+r012). What each release holds and its known limitations are in `doc/release.rst`.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ through the SRAMs and the sensor rest on typical-only views and are estimates.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20, on the patched RTL as on release 1.1 | met |
 | gate simulation, equivalence, crossings | every bench run on both netlists | 24 of 24; equivalence 6 of 6; crossings 6 of 6 | met |
 | array reads | no read past the end of an array | three reads that synthesis warns of proved in range (`make array-proofs`) | met |
-| sign-off | SIGNOFF PASS and the own scripts | SIGNOFF PASS for release 1.1's layout (27 of 27) and the ECO's (29 of 29 in run r018, the lock included); own checks 7 of 7 on each | met; one mutant proof open |
+| sign-off | SIGNOFF PASS and the own scripts | SIGNOFF PASS for release 1.1's layout (27 of 27) and the ECO's (29 of 29 in run r018, 30 of 30 with the release bars); own checks 7 of 7 on each | met; one mutant proof open |
 
 The two thin margins are the `clk` port skew at SS in `func` (14.1 ps against 40; 36.5 ps in release 1.0) and the
 utilization at placement (53.86% against at most 54%).
