@@ -324,17 +324,19 @@ signoff-bench:
 signoff-early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 
-# The whole sign-off of the release's final layout and the project's own checks on it, then the functional ECO on
-# that layout, its equivalence, its sign-off and the own checks on its layout. Every part runs to the end, and the
-# target fails if any failed; an open item on the pending list does not fail it. SIGNOFF_ARGS go to both sign-off
-# runs, so that --record renews the rows of the release and of the ECO in runs/signoff.csv.
+# The whole sign-off of the release's final layout and the project's own checks on it, then, while eco/ holds
+# patches, the functional ECO on that layout, its equivalence, its sign-off and the own checks on its layout. Every
+# part runs to the end, and the target fails if any failed; an open item on the pending list does not fail it.
+# SIGNOFF_ARGS go to every sign-off run, so that --record renews the rows in runs/signoff.csv.
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(SYNTH_NETLIST)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-layout eco-equivalence || status=1; \
-	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory own-signoff-eco || status=1; \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	  $(MAKE) --no-print-directory eco-layout eco-equivalence || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS) $(SIGNOFF_ARGS)" || status=1; \
+	  $(MAKE) --no-print-directory own-signoff-eco || status=1; \
+	fi; \
 	exit $$status
 
 # FUNCTIONAL ECO

@@ -27,6 +27,7 @@ module decapsulator (
   output logic [1:0]   stream_open,       // a port's packet in progress at the merge
   output logic         merge_hp_valid,    // a stream header packet has been taken at the merge
   output logic         merge_hp_port,
+  output logic         resend_left,       // a resend's last byte has left west_tx
 
   // WEST TRANSMIT
   output logic         west_tx_valid,
@@ -508,6 +509,7 @@ module decapsulator (
   logic [1:0]  segment_tail [4];
   logic        segment_taken;
   logic        segment_clk;
+  logic        segment_resend;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -560,6 +562,9 @@ module decapsulator (
 
   assign segment_ready = ~segment_valid | segment_taken;
 
+  // Only a resend has a lead unit and more than 15 bytes
+  assign segment_resend = segment_lead & segment_register_bytes[4];
+
   // PACKING AND OUTPUT
   west_packer u_west_packer (
     .clk               (clk),
@@ -574,6 +579,7 @@ module decapsulator (
     .segment_count     (segment_count),
     .segment_position  (segment_position),
     .segment_tail      (segment_tail),
+    .segment_resend    (segment_resend),
     .segment_taken     (segment_taken),
     .more_expected     (head_valid | (reads_in_flight != 3'd0)),
     .west_tx_valid     (west_tx_valid),
@@ -584,7 +590,8 @@ module decapsulator (
     .west_tx_eop       (west_tx_eop),
     .west_tx_port      (west_tx_port),
     .west_tx_sent      (west_tx_sent),
-    .west_tx_sent_port (west_tx_sent_port)
+    .west_tx_sent_port (west_tx_sent_port),
+    .resend_left       (resend_left)
   );
 
 endmodule

@@ -33,6 +33,8 @@ module local_retry (
   output logic             resend_port,
   output logic [127:0]     resend_payload,
   input  logic             resend_taken,
+  input  logic             resend_left,     // the cycle after the resend's last byte left west_tx
+  output logic [1:0]       release_hold,
   input  logic             west_tx_ready,
 
   // STREAM HOLD
@@ -84,8 +86,8 @@ module local_retry (
   // RESEND ISSUE
   // A read issues only with no resend in flight and no capture in the cycle, and the resend set ends at the
   // copies counted as passed. The stream of the port is held, so that count only falls with releases.
-  // A read also waits while west_tx_ready was low in the cycle before. The packer takes a resend during a
-  // stall and can't drop it, so a copy released at its timeout in that stall would still be resent.
+  // A read also waits while west_tx_ready was low in the cycle before, so that a resend is not read into a
+  // stalled west_tx.
   logic west_moving;
 
   always_ff @(posedge clk) begin
@@ -102,7 +104,8 @@ module local_retry (
 
   // RELEASES
   // A release of the head moves every entry down. A released entry not yet resent is skipped, and a resend
-  // in flight whose copy is released is dropped unless the merge takes it in that cycle.
+  // in flight whose copy is released is dropped unless the merge has taken it. The packer can't drop a
+  // resend, so the overdue release of the port's oldest copy waits from the offer until the resend has left.
   assign released = head_released[port];
   assign issued   = offset + 3'(issue);
   assign cancel   = running & (busy | issue) & ({1'b0, released} >= issued);
@@ -183,13 +186,15 @@ module local_retry (
 
   // RESEND PIPELINE
   // Macro access, the store's output register, then two register stages across the block toward the merge.
+  // A resend stays in flight after the merge takes it, until its last byte has left west_tx.
   logic [1:0]   read_steps;             // read issued one and two cycles ago
   logic         near_valid;
+  logic         leaving;                // taken at the merge, not yet left west_tx
   logic [127:0] near_payload;
   logic         near_clk;
   logic         offer_clk;
 
-  assign busy = (|read_steps) | near_valid | resend_valid;
+  assign busy = (|read_steps) | near_valid | resend_valid | leaving;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -204,6 +209,14 @@ module local_retry (
       read_steps   <= {read_steps[0], issue};
       near_valid   <= read_steps[1];
       resend_valid <= near_valid | (resend_valid & ~resend_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leaving <= 1'b0;
+    end else begin
+      leaving <= (resend_valid & resend_taken) | (leaving & ~resend_left);
     end
   end
 
@@ -233,8 +246,12 @@ module local_retry (
 
   assign resend_port = port;
 
+  for (genvar index = 0; index < 2; index++) begin : holds
+    assign release_hold[index] = (resend_valid | leaving) & (port == 1'(index));
+  end
+
   // STREAM HOLD
-  // A port's new packets wait at the merge from its LBAD until its last resend is taken. Until its LRTY is
+  // A port's new packets wait at the merge from its LBAD until its last resend has left. Until its LRTY is
   // taken they still go while the other port has a packet in progress, whose rest or whose local link
   // command may be stuck behind them, and a pending retry held for low-power entry lets them go for the
   // LGO_Ux that the host must answer. Header packets that pass then are resent.
@@ -261,5 +278,6 @@ module local_retry (
 
   // CHECKS
   resend_in_list : assert property (@(posedge clk) disable iff (reset !== 1'b0) !issue || (offset < 3'd4));
+  left_in_flight : assert property (@(posedge clk) disable iff (reset !== 1'b0) !resend_left || leaving);
 
 endmodule

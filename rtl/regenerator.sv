@@ -44,6 +44,7 @@ module regenerator (
   // UPSTREAM MERGE
   input  logic             merge_hp_valid,
   input  logic             merge_hp_port,
+  input  logic             resend_left,
   input  logic [1:0]       stream_open,
   output logic [1:0]       stream_hold,
 
@@ -152,9 +153,10 @@ module regenerator (
   end
 
   // SCANS
-  logic down_replay_counted;
-  logic down_release_counted;
-  logic up_release_counted;
+  logic       down_replay_counted;
+  logic       down_release_counted;
+  logic       up_release_counted;
+  logic [1:0] release_hold;             // the port's oldest upstream copy waits past its timeout
 
   // Only the downstream slice replays on a timer, into the tunnel. A timer replay toward the host would reach
   // it as a duplicate, so the upstream slice releases an overdue copy without sending it, and its copies are
@@ -169,6 +171,7 @@ module regenerator (
     .replay_timeout    (replay_timeout),
     .replay_limit      (replay_limit),
     .capture_write     (down_capture_write),
+    .release_hold      (2'b00),
     .outstanding       (down_outstanding),
     .head_slot         (down_head_slot),
     .head_freed        (down_head_freed),
@@ -200,6 +203,7 @@ module regenerator (
     .replay_timeout    (replay_timeout),
     .replay_limit      (replay_limit),
     .capture_write     (up_capture_write),
+    .release_hold      (release_hold),
     .outstanding       (up_outstanding),
     .head_slot         (up_head_slot),
     .head_freed        (up_head_freed),
@@ -263,6 +267,8 @@ module regenerator (
     .resend_port    (up_replay_port),
     .resend_payload (up_replay_payload),
     .resend_taken   (up_replay_taken),
+    .resend_left    (resend_left),
+    .release_hold   (release_hold),
     .west_tx_ready  (west_tx_ready),
     .stream_open    (stream_open),
     .stream_hold    (stream_hold)

@@ -13,6 +13,7 @@ module replay_scan #(
 
   // HEADER STORE
   input  logic             capture_write,
+  input  logic [1:0]       release_hold,    // a port whose oldest copy is not released when overdue
   input  logic [1:0]       outstanding,
   input  logic [1:0][7:0]  head_slot,
   input  logic [1:0]       head_freed,
@@ -145,8 +146,9 @@ module replay_scan #(
   // A copy with its last replay done is released at the timeout, and any other overdue copy is replayed
   // with a new time, both only if no acknowledgment or LRTY releases it in the same cycle. The header store
   // drops a release that meets such a release by itself, so the request is left ungated for timing. A
-  // replay waits for a cycle without a capture, since it reads the header and writes the stamp.
-  assign expire = (stage == DECIDE) & overdue & at_limit;
+  // replay waits for a cycle without a capture, since it reads the header and writes the stamp. A held
+  // release sends the token idle, and a later pass finds the copy overdue again.
+  assign expire = (stage == DECIDE) & overdue & at_limit & ~release_hold[token_port];
   assign replay = REPLAYS & (stage == DECIDE) & ~token_freed & overdue & ~at_limit & ~capture_write;
 
   assign release_valid     = expire;

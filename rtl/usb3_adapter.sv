@@ -130,6 +130,7 @@ module usb3_adapter (
   logic [1:0]   stream_open;
   logic         merge_hp_valid;
   logic         merge_hp_port;
+  logic         resend_left;
 
   // DOWNSTREAM
   logic                            delineated_valid;
@@ -302,6 +303,7 @@ module usb3_adapter (
     .stream_open       (stream_open),
     .merge_hp_valid    (merge_hp_valid),
     .merge_hp_port     (merge_hp_port),
+    .resend_left       (resend_left),
     .west_tx_valid     (west_tx_valid),
     .west_tx_ready     (west_tx_ready),
     .west_tx_data      (west_tx_data),
@@ -484,6 +486,7 @@ module usb3_adapter (
     .up_replay_taken        (up_replay_taken),
     .merge_hp_valid         (merge_hp_valid),
     .merge_hp_port          (merge_hp_port),
+    .resend_left            (resend_left),
     .stream_open            (stream_open),
     .stream_hold            (stream_hold),
     .replays                (replays),

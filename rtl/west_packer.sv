@@ -14,6 +14,7 @@ module west_packer (
   input  logic [1:0]   segment_count [4],
   input  logic [2:0]   segment_position [4],
   input  logic [1:0]   segment_tail [4],
+  input  logic         segment_resend,
   output logic         segment_taken,
   input  logic         more_expected,     // words behind the segment may still add to the run
 
@@ -26,7 +27,8 @@ module west_packer (
   output logic         west_tx_eop,
   output logic         west_tx_port,
   output logic         west_tx_sent,
-  output logic         west_tx_sent_port
+  output logic         west_tx_sent_port,
+  output logic         resend_left        // with west_tx_sent_port as its port
 );
 
   localparam logic [31:0] DPPEND = 32'hF7FDFDFD;
@@ -97,6 +99,7 @@ module west_packer (
   logic [4:0]   placed_bytes;
   logic         placed_port;
   logic         placed_new_run;
+  logic         placed_resend;
   logic         placed_clk;
   logic         placed_taken;
 
@@ -122,6 +125,7 @@ module west_packer (
     placed_bytes   <= segment_bytes;
     placed_port    <= segment_port;
     placed_new_run <= new_run;
+    placed_resend  <= segment_resend;
   end
 
   assign placed_ready = ~placed_valid | placed_taken;
@@ -132,6 +136,8 @@ module west_packer (
   logic [5:0]   hold_count;
   logic         hold_port;
   logic         hold_started;           // the run's first word has gone out
+  logic         hold_resend;            // the held bytes include a resend's last byte
+  logic         hold_resend_late;       // that byte lies beyond the first 16 held bytes
   logic         room;                   // registered: the skid register is free
 
   logic [319:0] lane_shifted;
@@ -151,6 +157,8 @@ module west_packer (
   logic [5:0]   push_count;
   logic         push_sop;
   logic         push_port;
+  logic         push_resend;
+  logic         expected;
 
   assign lane_shifted = {96'd0, placed_data} << (32 * placed_lane);
   assign accept       = placed_valid & room & (hold_count <= 6'd15);
@@ -173,11 +181,14 @@ module west_packer (
 
   // What follows the merged bytes decides where the run ends. A segment of the same port continues it.
   // Words still on their way may continue it, so the bytes wait for them rather than end the run early.
+  // A resend's last byte does not wait, because the stream behind it can be held until it has left.
+  assign expected = more_expected & ~hold_resend;
+
   always_comb begin
     if (accept) begin
       next_valid   = segment_valid;
       next_same    = segment_valid & (segment_port == merged_port);
-      next_unknown = ~segment_valid & more_expected;
+      next_unknown = ~segment_valid & expected;
     end else if (placed_valid) begin
       next_valid   = 1'b1;
       next_same    = ~placed_new_run;
@@ -185,7 +196,7 @@ module west_packer (
     end else begin
       next_valid   = segment_valid;
       next_same    = segment_valid & (segment_port == merged_port);
-      next_unknown = ~segment_valid & more_expected;
+      next_unknown = ~segment_valid & expected;
     end
   end
 
@@ -221,6 +232,8 @@ module west_packer (
     end
   end
 
+  assign push_resend = hold_resend & ~hold_resend_late;
+
   // Only a run that no waiting placed segment has moved past closes the placement's run
   assign run_ended = emit & ~switch_run & emit_end & (~placed_valid | accept);
 
@@ -236,26 +249,33 @@ module west_packer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      hold_count   <= 6'd0;
-      hold_port    <= 1'b0;
-      hold_started <= 1'b0;
+      hold_count       <= 6'd0;
+      hold_port        <= 1'b0;
+      hold_started     <= 1'b0;
+      hold_resend      <= 1'b0;
+      hold_resend_late <= 1'b0;
     end else if (room) begin
       if (switch_run) begin
-        hold_count   <= {1'b0, placed_bytes};
-        hold_port    <= placed_port;
-        hold_started <= 1'b0;
+        hold_count       <= {1'b0, placed_bytes};
+        hold_port        <= placed_port;
+        hold_started     <= 1'b0;
+        hold_resend      <= placed_resend;
+        hold_resend_late <= 1'b1;
       end else if (emit_end) begin
-        hold_count   <= 6'd0;
-        hold_started <= 1'b0;
-        hold_port    <= merged_port;
+        hold_count       <= 6'd0;
+        hold_started     <= 1'b0;
+        hold_port        <= merged_port;
+        hold_resend      <= 1'b0;
       end else if (emit_full) begin
-        hold_count   <= merged_count - 6'd16;
-        hold_started <= 1'b1;
-        hold_port    <= merged_port;
+        hold_count       <= merged_count - 6'd16;
+        hold_started     <= 1'b1;
+        hold_port        <= merged_port;
+        hold_resend      <= (accept & placed_resend) | (hold_resend & hold_resend_late);
+        hold_resend_late <= merged_count > 6'd32;
       end else begin
-        hold_count   <= merged_count;
-        hold_started <= merged_started;
-        hold_port    <= merged_port;
+        hold_count       <= merged_count;
+        hold_started     <= merged_started;
+        hold_port        <= merged_port;
       end
     end
   end
@@ -285,6 +305,8 @@ module west_packer (
   logic         skid_sop;
   logic         skid_eop;
   logic         skid_port;
+  logic         skid_resend;
+  logic         west_tx_resend;
   logic [15:0]  push_be;
   logic         push_eop;
   logic         out_clk;
@@ -317,17 +339,19 @@ module west_packer (
 
   always_ff @(posedge out_clk) begin
     if (skid_valid) begin
-      west_tx_data <= skid_data;
-      west_tx_be   <= skid_be;
-      west_tx_sop  <= skid_sop;
-      west_tx_eop  <= skid_eop;
-      west_tx_port <= skid_port;
+      west_tx_data   <= skid_data;
+      west_tx_be     <= skid_be;
+      west_tx_sop    <= skid_sop;
+      west_tx_eop    <= skid_eop;
+      west_tx_port   <= skid_port;
+      west_tx_resend <= skid_resend;
     end else begin
-      west_tx_data <= push_data;
-      west_tx_be   <= push_be;
-      west_tx_sop  <= push_sop;
-      west_tx_eop  <= push_eop;
-      west_tx_port <= push_port;
+      west_tx_data   <= push_data;
+      west_tx_be     <= push_be;
+      west_tx_sop    <= push_sop;
+      west_tx_eop    <= push_eop;
+      west_tx_port   <= push_port;
+      west_tx_resend <= push_resend;
     end
   end
 
@@ -340,11 +364,12 @@ module west_packer (
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= push_data;
-    skid_be   <= push_be;
-    skid_sop  <= push_sop;
-    skid_eop  <= push_eop;
-    skid_port <= push_port;
+    skid_data   <= push_data;
+    skid_be     <= push_be;
+    skid_sop    <= push_sop;
+    skid_eop    <= push_eop;
+    skid_port   <= push_port;
+    skid_resend <= push_resend;
   end
 
   // TRANSMIT ACTIVITY
@@ -352,9 +377,11 @@ module west_packer (
     if (reset) begin
       west_tx_sent      <= 1'b0;
       west_tx_sent_port <= 1'b0;
+      resend_left       <= 1'b0;
     end else begin
       west_tx_sent      <= west_tx_valid & west_tx_ready;
       west_tx_sent_port <= west_tx_port;
+      resend_left       <= west_tx_valid & west_tx_ready & west_tx_resend;
     end
   end
 

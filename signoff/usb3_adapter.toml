@@ -93,3 +93,22 @@ max = 266.28
 figure = "die_height_um"
 min = 177.38
 max = 177.40
+
+# BENCH GOALS
+# The stall sweep of test=retry must run every case and resend no copy after a read has counted its release.
+[[goal]]
+figure = "bench_stall_cases"
+min = 578
+
+[[goal]]
+figure = "bench_stall_resent_after_release"
+max = 0
+
+# Review rows E1 and E3: every case of two stalled resends runs, and some LRTY shares its word with the resend behind it.
+[[goal]]
+figure = "bench_two_stalls_cases"
+min = 15
+
+[[goal]]
+figure = "bench_lrty_follower_shared"
+min = 1

@@ -8,6 +8,7 @@ package usb3_adapter_model;
   localparam int STORE_LAG_CYCLES = 1;  // the store acts on a west word's events this much later than on an east word's
   localparam int EVENT_CYCLES = 3;      // an LGOOD_n's last word at east_rx to the release of its copy
   localparam int MERGE_CYCLES = 6;      // a replay taken at the merge point to its first word at east_tx
+  localparam int REPLAY_COUNT_LEAD = 4; // a replay's edge into REPLAYS to its first word at east_tx
   localparam int FORGET_CYCLES = 100;   // a released copy is still recognised as a replay this long
   localparam int REPLAY_SLACK = 200;    // scan, a wait behind one DPP and the pipeline
   localparam int DECISION_LEAD = 80;    // a replay is decided up to this long before it shows on east_tx
@@ -116,9 +117,13 @@ package usb3_adapter_model;
     static longint other_retry_cycles[2] = '{default: 0};  // cycles in which the other port's retry runs
     static header_copy resend_due[2][$];         // copies still to be resent behind the port's last LRTY
     static int resend_counts[2][$];              // resends due behind each LRTY
+    static longint last_resend_cycle = -1;       // edge that took the last resend's last word
+    static bit expiry_by_bench = 0;              // the test releases overdue upstream copies itself
 
     // COUNTERS AND FIGURES
     static int unsigned counters[int];
+    static longint counted_edges[int][$];   // edge from which each event since the last clear is in its counter
+    static longint cleared_edge[int];       // edge at which the last timed clear took effect
     static int replays_seen = 0;
     static int down_replays_seen = 0;
     static int local_answers_seen = 0;
@@ -162,8 +167,12 @@ package usb3_adapter_model;
         resend_counts[p].delete();
       end
       counters.delete();
-      for (int address = REG_DOWN_CRC5; address <= REG_STORE_ERRORS; address += 4)
+      counted_edges.delete();
+      cleared_edge.delete();
+      for (int address = REG_DOWN_CRC5; address <= REG_STORE_ERRORS; address += 4) begin
         counters[address] = 0;
+        counted_edges[address] = {};
+      end
     endfunction
 
     static function automatic byte unsigned hopid(bit port);
@@ -184,15 +193,39 @@ package usb3_adapter_model;
         REG_HOPID: hopid_setting = value & 32'h7F7F;
         REG_KEEPALIVE: keepalive = value & 32'hF_FFFF;
         REG_REPLAY: replay_setting = value & 32'h0FFF_FFFF;
-        default: if (counters.exists(address)) counters[address] = 0;
+        default:
+          if (counters.exists(address)) begin
+            counters[address] = 0;
+            counted_edges[address].delete();
+          end
       endcase
+    endfunction
+
+    // A clear that took effect at edge cleared keeps the events counted after that edge, and a later event whose
+    // edge is no later than the clear's is lost, since the clear wins in its own cycle.
+    static function automatic void clear_counter(int address, longint cleared);
+      longint kept[$];
+      kept = counted_edges[address].find(item) with (item > cleared);
+      counted_edges[address] = kept;
+      counters[address] = kept.size() < 32'hFFFF ? kept.size() : 32'hFFFF;
+      cleared_edge[address] = cleared;
+      if (trace)
+        $display("model cycle %0d: clear %02h at edge %0d, %0d events kept", cycle, address, cleared, kept.size());
     endfunction
 
     static bit trace = 0;
 
-    static function automatic void count(int address);
+    static function automatic void count(int address, longint from_edge = -1);
+      if (from_edge < 0)
+        from_edge = cycle;
+      if (cleared_edge.exists(address) && from_edge <= cleared_edge[address]) begin
+        if (trace)
+          $display("model cycle %0d: count %02h at edge %0d lost to the clear", cycle, address, from_edge);
+        return;
+      end
       if (trace)
         $display("model cycle %0d: count %02h", cycle, address);
+      counted_edges[address].push_back(from_edge);
       if (counters[address] < 32'hFFFF)
         counters[address]++;
     endfunction
@@ -669,7 +702,7 @@ package usb3_adapter_model;
       c.replays++;
       replays_seen++;
       down_replays_seen++;
-      count(REG_REPLAYS);
+      count(REG_REPLAYS, first_seen - REPLAY_COUNT_LEAD);
       if (c.uncertain)
         ;
       else if (c.released && c.by_lrty && c.lrty_passed)
@@ -830,6 +863,7 @@ package usb3_adapter_model;
           resend_due[port][0].delivered = 1;
           void'(resend_due[port].pop_front());
           resends_seen++;
+          last_resend_cycle = now;
           return SEEN_RESEND;
         end
         bench_error($sformatf("west_tx port %0d sent %s where the resend of %s was due", port,
@@ -958,6 +992,8 @@ package usb3_adapter_model;
     // counted, since the host's LGOOD_n is overdue. The adapter stamps it a few cycles later and finds it at its
     // next scan, so an LGOOD_n that arrives in between may still match it there.
     static function automatic void expire_upstream(longint now);
+      if (expiry_by_bench)
+        return;
       for (int p = 0; p < 2; p++)
         while (up_list[p].size() > 0 && now >= up_list[p][0].origin + replay_timeout()) begin
           if (trace)
