@@ -555,11 +555,11 @@ if {[worst_slack_ps max] < $setup_floor || [worst_slack_ps min] < $hold_floor ||
     repair_design
   }
   if {[worst_slack_ps max] < $setup_floor} {
-    repair_timing -setup -setup_margin [expr {$setup_aim * 1e-12}] -skip_cell_moves -skip_last_gasp \
+    repair_timing -setup -setup_margin $setup_aim -skip_cell_moves -skip_last_gasp \
       -skip_placing_again
   }
   if {[worst_slack_ps min] < $hold_floor} {
-    repair_timing -hold -hold_margin [expr {$hold_floor * 1e-12}] -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin $hold_floor -skip_cell_moves -skip_placing_again
   }
   set routed [end_round repair]
   report_round "after the timing repair" repair $routed
@@ -673,3 +673,28 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -digits 1 >> $timing_file
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
+
+# FLOORS
+# The stage fails when the changed layout misses a floor, after its files are written, so that they can be read.
+set final_setup [worst_slack_ps max]
+set final_hold [worst_slack_ps min]
+set final_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set misses {}
+if {$final_setup < $setup_floor} {
+  lappend misses [format "setup %.1f ps under the floor of %.1f ps" $final_setup $setup_floor]
+}
+if {$final_hold < $hold_floor} {
+  lappend misses [format "hold %.1f ps under the floor of %.1f ps" $final_hold $hold_floor]
+}
+if {$final_electrical > 0} {
+  lappend misses "$final_electrical slew and capacitance violations"
+}
+set report [open $report_file a]
+if {[llength $misses] > 0} {
+  puts $report "floors: missed, [join $misses {, }]"
+  close $report
+  error "the changed layout misses its floors: [join $misses {, }]"
+}
+puts $report [format "floors: met, setup %.1f ps against %.1f, hold %.1f ps against %.1f" $final_setup $setup_floor \
+  $final_hold $hold_floor]
+close $report
