@@ -295,7 +295,8 @@ West receive rules
 ------------------
 
 - Words are grouped in bursts from ``west_rx_sop`` to ``west_rx_eop``. A one-word burst has both flags set. A burst
-  belongs to one port, taken from ``west_rx_port`` of its first word.
+  belongs to one port, taken from ``west_rx_port`` of its first word. ``west_rx_valid`` may be low between the words
+  of a burst.
 - A burst starts with a packet at byte 0 and ends at a packet boundary. Packets follow each other with no gap.
   Byte enables are all set except in a burst's last word, where they are contiguous from byte 0.
 - A DPH is followed at once by its DPP in the same burst.
@@ -305,15 +306,19 @@ West receive rules
 A burst that breaks these rules is a framing error. The adapter counts it in ``DOWN_FRAMING_ERRORS`` and treats it as
 follows.
 
-- A packet start whose framing is not one of HPSTART, DPPSTART or LCSTART, or a DPPSTART that does not follow a DPH in
-  the same burst: the rest of the burst is dropped. A DPH whose data length exceeds 1024 is forwarded, and the rest
-  of the burst after it is dropped.
+- A packet start whose framing is not one of HPSTART, DPPSTART or LCSTART, or a DPPSTART that does not directly
+  follow a DPH in the same burst: the rest of the burst is dropped. A DPH whose data length exceeds 1024 is forwarded,
+  and the rest of the burst after it is dropped.
 - A burst that ends inside a packet: the tunneled packet in progress is completed on the east side with zero bytes to
-  its length, so the tunneled stream stays whole. For a DPP that is its current chunk, and no later chunk is sent. A
-  start whose framing is cut sends nothing, and a cut header packet or link command raises no other count.
+  its length, so the tunneled stream stays whole. For a DPP that is its current chunk, and no later chunk is sent. A cut
+  right after DPPSTART sends the whole first chunk as zero bytes, and a cut exactly at a later chunk boundary sends no
+  further chunk. A start whose framing is cut sends nothing, and a cut header packet or link command raises no other
+  count.
 - A DPH followed by anything but a DPP, or at the end of its burst, is forwarded and counted.
-- Each occurrence counts once: a bad end framing, a cut, a DPH without its DPP, a run of words outside a burst, and
-  a new burst while one is still open (the open one is cut).
+- Each occurrence counts once: a bad end framing, a cut, a DPH without its DPP, a run of words outside a burst (up to
+  its ``eop`` or the next ``sop``), and a new burst while one is still open. The new burst cuts the open one and counts
+  once, whatever the cut leaves open (a cut packet, a DPH without its DPP, a DPP cut in its CRC-32 or end framing). It
+  is not counted when the open burst is already being dropped after a framing error.
 - A DPP whose last four bytes are not END END END EPF is forwarded, since the end framing is not carried.
 
 West transmit rules
@@ -502,7 +507,8 @@ unchanged, and takes no other part.
   own rules. The protocol models leave crossing requests out.
 - Keepalives are regenerated on the west side. When no word of port ``p`` has been sent on ``west_tx`` for
   ``KEEPALIVE`` cycles, and the port is not held, the adapter sends an LUP on port ``p`` within 100 further cycles,
-  not counting cycles in which ``west_tx_ready`` is low. ``KEEPALIVE`` of 0 turns this off.
+  not counting cycles in which ``west_tx_ready`` is low. ``KEEPALIVE`` of 0 turns this off. After a ``west_tx`` stall
+  of several ``KEEPALIVE`` intervals, several LUPs of a port may follow one another.
 - The adapter never answers for the far end.
 - An LBAD from the host starts a local retry of its port, as the next section states, and still goes east. The far
   end then runs its own retry. Its LRTY is dropped, and its resends meet the receive filter.
@@ -525,8 +531,9 @@ Downstream copies:
   no copy.
 - Downstream copies are released by an LGOOD_n from east for the oldest copy of the port, and all at once by an LRTY
   from west.
-- Only the oldest copy of a port is replayed, when it has been unacknowledged for ``REPLAY_TIMEOUT`` cycles. After
-  ``REPLAY_LIMIT`` replays the copy is released and counted in ``STORE_ERRORS``.
+- Only the oldest copy of a port is replayed, when it has been unacknowledged for ``REPLAY_TIMEOUT`` cycles. A copy
+  whose replays have reached or passed ``REPLAY_LIMIT``, also after the limit is lowered, is released at its next
+  timeout instead and counted in ``STORE_ERRORS``.
 
 Upstream copies and the local retry:
 
@@ -591,6 +598,9 @@ Upstream copies and the local retry:
 
 Outcomes where requests meet:
 
+- LGOOD_n from east against a capture of its port, which meet on the last acknowledged HSN: a header packet whose
+  last word ``west_rx`` takes at edge N is judged against an LGOOD_n whose payload ``east_rx`` takes at edge N + 1 or
+  earlier, and not against one taken later.
 - Capture against replay on one slot: a slot that holds a copy is never reused. Each port takes the 128 slots of its
   own half of the store in turn, and copies leave only from the oldest end, so the next slot is always free. When the
   port's list of 4 is full, the header packet is forwarded without a copy and counted in ``STORE_ERRORS``.
@@ -652,7 +662,7 @@ Resets
      - ``ring_out`` is idle (``0x00``); a request in progress is lost without a response
    * - other domain
      - the ring keeps running; a ring access that is pending, or arrives while the core is in reset or has not yet
-       reported its reset to the ring, ends with status ``0x04`` and no data
+       reported its reset to the ring, ends with status ``0x04``
      - the core keeps running on its current configuration
    * - ends
      - the core leaves reset at edge 2 after ``rst_n`` rises; ``west_rx_ready`` rises at edge 3, and the 1024 credit
@@ -691,8 +701,9 @@ The ring carries bytes on ``ring_clk``. ``0x00`` is idle. A frame is 7 bytes on 
   of the request's last byte.
 - The ring master has one request outstanding at a time, and ``ring_in`` is idle while the response is being sent.
   A request for node 1 that arrives while another is being served is taken off the ring and gets no response.
-- A write's response echoes the written data, whatever its status. A read of an unknown address returns zero data
-  with status ``0x02``. Status ``0x04`` always carries zero data.
+- A write's response echoes the written data, except with status ``0x04``, which carries zero data, and the write
+  then has no effect. A read of an unknown address returns zero data with status ``0x02``, and a read that ends with
+  status ``0x04`` also returns zero data.
 - A core reset that has just ended is reported to the ring for up to about three ``ring_clk`` cycles after it ends,
   and an access completing in that time gets ``0x04``.
 
@@ -817,7 +828,7 @@ is ignored and reports ``0x01``.
      - A header packet with good CRC-16 and CRC-5, past the last acknowledged HSN, finds its port's list of 4 full
        and goes without a copy.
    * - downstream
-     - A copy is released at the timeout after its ``REPLAY_LIMIT`` replays.
+     - A copy is released at a timeout instead of being replayed.
    * - downstream
      - An LGOOD_n from east finds a copy of another HSN at the head of the port's list. One that finds the list empty
        is not counted.
@@ -865,6 +876,7 @@ waits while a resend of that port is on its way, as the local retry's rules stat
 
 RC counters saturate at ``0xFFFF`` and are cleared only by a write or a core reset. A read returns the register as it
 stands after the third ``clk`` edge that follows ``ring_clk`` edge e + 2, where edge e takes the request's last byte.
+A write takes effect at the fourth ``clk`` edge that follows ``ring_clk`` edge e + 2.
 CRC errors are counted for every packet checked, including an upstream header packet that the receive filter then
 drops. Every counter but ``STORE_ERRORS`` counts at most two events a word. ``UP_HEC_ERRORS`` counts failed headers
 and ``sof`` bits inside packets. A write of any value clears one. When a clear and an event fall in the same core

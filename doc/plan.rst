@@ -140,7 +140,7 @@ Delineation
 
 Downstream, the delineator follows packets by length. At the start of a burst and after each packet it expects a
 start. The framing at a start gives the kind (HPSTART 20 bytes, LCSTART 8 bytes, DPPSTART ``N + 12`` bytes with ``N``
-from the last DPH of the burst). Stage 2 matches the three framings at all 16 byte positions, and stage 3 resolves up
+from the DPH right before it). Stage 2 matches the three framings at all 16 byte positions, and stage 3 resolves up
 to two starts a word from the carried offset and the matches. Framing errors are handled as the interface note states.
 A burst cut short is completed by the encapsulator with zero bytes.
 

@@ -1302,9 +1302,9 @@ mends them without lowering either check.
 - ``ERROR cycle 137467: a bad CRC-5 behind a damaged packet: counter 44 reads 2, expected 1``. Downstream copies left
   by ``test=retry_no_far_answer`` are replayed about 60,000 cycles later, during ``test=retry_crc16``. The first of
   them fell inside a counter check, after the adapter's clear of ``REPLAYS`` and before the model's, which came only
-  with the write's response. The model now clears a counter at the edge that the readings below give, keeps the
-  events counted after it and drops those counted at or before it that it learns of later. With the group's old
-  length, so that the replay fell as before, the counts agreed. With the model's clear moved back to the response,
+  with the write's response. The model now clears a counter at the edge that the interface note gives for a write,
+  keeps the events counted after it and drops those counted at or before it that it learns of later. With the group's
+  old length, so that the replay fell as before, the counts agreed. With the model's clear moved back to the response,
   the same line came back.
 
 With both changes every run of ``make bench`` passed on the patched RTL, in Verilator and in the simulator. The
@@ -1460,12 +1460,9 @@ Readings of the specification
 Where the interface note leaves a choice, the bench takes the reading below.
 
 - A ring request arrives with its last byte. It is pending from then until its response.
-- A write clears a counter in the cycle after the edge that a read of it samples, so an event counted at that edge is
-  read and then cleared.
 - A replay is in ``REPLAYS`` from 4 edges before its first word at ``east_tx``, which is the RTL's measured pipeline
   with credits at hand. The note gives no edge for it.
 - The core's report of a reset that has ended lasts at most five ring cycles, where the note gives about three.
-- A write that ends with status 0x04 may echo its data or carry zero, since the note asks for both.
 - The hold of a port ends when the word holding the host's LAU or LXU is taken.
 - Where the host's LGO_Ux crosses the far end's, the answer to the host may go out ahead of the LPMA that the host's
   LAU makes due, since the note sends the answer as usual and makes the LPMA the port's next link command.
@@ -1475,9 +1472,6 @@ Where the interface note leaves a choice, the bench takes the reading below.
   follow its last word closely, once after each stop.
 - A host has one LGO_Ux at a time on a port and sends the next only once it has the answer, as a USB3 link partner
   does. The adapter's answer queue holds four, and more requests than that would lose answers.
-- A burst without ``eop`` that the next ``sop`` cuts counts once in ``DOWN_FRAMING_ERRORS``, together with what the
-  cut leaves open: a cut packet, a DPH without its DPP, or at a packet boundary the missing ``eop`` alone. A run of
-  words without ``sop`` counts once, up to its ``eop`` or the next ``sop``.
 - In ``scan_mode`` the adapter enters and leaves a core reset at edge 1, the note giving no edge counts there.
 - A DPP that the far end cuts into chunks other than 256 bytes is outside the note's format, though the PDF table
   allows any piece up to 256 bytes. The bench checks its bytes at ``west_tx`` and only prints ``UP_CRC32_ERRORS``.
