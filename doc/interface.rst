@@ -248,38 +248,40 @@ bits 3:0 (Universal Serial Bus 3.2 Specification, section 7.2.2, link command de
 CRCs
 ----
 
-Every CRC is computed bit-serially over its bytes in order, bit 0 of each byte first. For a register ``c`` of width
-``w`` and a generator ``g`` (without its top term), each data bit ``d`` gives ``f = c[w-1] ^ d`` and then
-``c = (c << 1) ^ (f ? g : 0)``, truncated to ``w`` bits.
+Every check is computed bit-serially over its bytes in stream order, bit 0 of each byte first. For a register ``c``
+of width ``w`` and a generator ``g`` (without its top term), each data bit ``d`` gives ``f = c[w-1] ^ d`` and then
+``c = (c << 1) ^ (f ? g : 0)``, truncated to ``w`` bits. The USB3 checks send the inverted register with its highest
+term first, so their field holds ``~c`` with its bit order reversed, written ``rev(~c)`` below (bit ``w-1`` of ``~c``
+in bit 0 of the field). The HEC field holds ``c`` as it stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 12 10 12 24
+   :widths: 10 24 12 12 10 32
 
    * - check
      - generator
      - ``g``
      - start
-     - result
+     - field
      - covers
    * - CRC-5
      - x^5 + x^2 + 1
      - ``0x05``
      - ``0x1F``
-     - ``~c``
-     - bits 10:0 of a link command or link control word, bit 0 first; the result goes in bits 15:11
+     - ``rev(~c)``
+     - bits 10:0 of a link command or link control word, bit 0 first, with the field in bits 15:11
    * - CRC-16
-     - x^16 + x^12 + x^5 + 1
-     - ``0x1021``
+     - x^16 + x^12 + x^3 + x + 1
+     - ``0x100B``
      - ``0xFFFF``
-     - ``~c``
-     - the 12 header bytes of an HP; stored low byte first
+     - ``rev(~c)``
+     - the 12 header bytes of an HP, with the field sent low byte first
    * - CRC-32
      - IEEE 802.3
      - ``0x04C11DB7``
      - ``0xFFFFFFFF``
-     - ``~c``
-     - the N payload bytes of a DPP; stored low byte first
+     - ``rev(~c)``
+     - the N payload bytes of a DPP, with the field sent low byte first
    * - HEC
      - x^8 + x^2 + x + 1
      - ``0x07``
@@ -287,9 +289,40 @@ Every CRC is computed bit-serially over its bytes in order, bit 0 of each byte f
      - ``c``
      - bytes 0 to 2 of a tunneled header
 
-The polynomials are those of the Universal Serial Bus 3.2 Specification, section 7.2.1 (CRC-5, CRC-16 and CRC-32),
-and of the USB4 Specification's transport layer header check. The bit order above is the one used throughout this
-design, in the RTL and the testbench alike.
+The USB3 checks are those of the Universal Serial Bus 3.2 Specification, section 7.2.1 (CRC-5, CRC-16 and CRC-32), and
+the HEC is the USB4 Specification's transport layer header check. The values below follow from these definitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - check
+     - input
+     - result
+   * - CRC-5
+     - LGOOD_0
+     - word ``0x1000``
+   * - CRC-5
+     - LRTY
+     - word ``0x3900``
+   * - CRC-5
+     - LGO_U1
+     - word ``0xBA01``
+   * - CRC-5
+     - LAU
+     - word ``0xF280``
+   * - CRC-5
+     - LXU
+     - word ``0x6B00``
+   * - CRC-5
+     - LUP
+     - word ``0xB400``
+   * - CRC-16
+     - header bytes ``00`` to ``0B``
+     - field ``0xC8E0``, sent ``E0 C8``
+   * - CRC-32
+     - payload "123456789" (bytes ``31`` to ``39``)
+     - field ``0xCBF43926``, sent ``26 39 F4 CB``
 
 West receive rules
 ------------------
