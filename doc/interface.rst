@@ -248,38 +248,40 @@ bits 3:0 (Universal Serial Bus 3.2 Specification, section 7.2.2, link command de
 CRCs
 ----
 
-Every CRC is computed bit-serially over its bytes in order, bit 0 of each byte first. For a register ``c`` of width
-``w`` and a generator ``g`` (without its top term), each data bit ``d`` gives ``f = c[w-1] ^ d`` and then
-``c = (c << 1) ^ (f ? g : 0)``, truncated to ``w`` bits.
+Every check is computed bit-serially over its bytes in stream order, bit 0 of each byte first. For a register ``c``
+of width ``w`` and a generator ``g`` (without its top term), each data bit ``d`` gives ``f = c[w-1] ^ d`` and then
+``c = (c << 1) ^ (f ? g : 0)``, truncated to ``w`` bits. The USB3 checks send the inverted register with its highest
+term first, so their field holds ``~c`` with its bit order reversed, written ``rev(~c)`` below (bit ``w-1`` of ``~c``
+in bit 0 of the field). The HEC field holds ``c`` as it stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 12 10 12 24
+   :widths: 10 24 12 12 10 32
 
    * - check
      - generator
      - ``g``
      - start
-     - result
+     - field
      - covers
    * - CRC-5
      - x^5 + x^2 + 1
      - ``0x05``
      - ``0x1F``
-     - ``~c``
-     - bits 10:0 of a link command or link control word, bit 0 first; the result goes in bits 15:11
+     - ``rev(~c)``
+     - bits 10:0 of a link command or link control word, bit 0 first, with the field in bits 15:11
    * - CRC-16
-     - x^16 + x^12 + x^5 + 1
-     - ``0x1021``
+     - x^16 + x^12 + x^3 + x + 1
+     - ``0x100B``
      - ``0xFFFF``
-     - ``~c``
-     - the 12 header bytes of an HP; stored low byte first
+     - ``rev(~c)``
+     - the 12 header bytes of an HP, with the field sent low byte first
    * - CRC-32
      - IEEE 802.3
      - ``0x04C11DB7``
      - ``0xFFFFFFFF``
-     - ``~c``
-     - the N payload bytes of a DPP; stored low byte first
+     - ``rev(~c)``
+     - the N payload bytes of a DPP, with the field sent low byte first
    * - HEC
      - x^8 + x^2 + x + 1
      - ``0x07``
@@ -287,15 +289,47 @@ Every CRC is computed bit-serially over its bytes in order, bit 0 of each byte f
      - ``c``
      - bytes 0 to 2 of a tunneled header
 
-The polynomials are those of the Universal Serial Bus 3.2 Specification, section 7.2.1 (CRC-5, CRC-16 and CRC-32),
-and of the USB4 Specification's transport layer header check. The bit order above is the one used throughout this
-design, in the RTL and the testbench alike.
+The USB3 checks are those of the Universal Serial Bus 3.2 Specification, section 7.2.1 (CRC-5, CRC-16 and CRC-32), and
+the HEC is the USB4 Specification's transport layer header check. The values below follow from these definitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - check
+     - input
+     - result
+   * - CRC-5
+     - LGOOD_0
+     - word ``0x1000``
+   * - CRC-5
+     - LRTY
+     - word ``0x3900``
+   * - CRC-5
+     - LGO_U1
+     - word ``0xBA01``
+   * - CRC-5
+     - LAU
+     - word ``0xF280``
+   * - CRC-5
+     - LXU
+     - word ``0x6B00``
+   * - CRC-5
+     - LUP
+     - word ``0xB400``
+   * - CRC-16
+     - header bytes ``00`` to ``0B``
+     - field ``0xC8E0``, sent ``E0 C8``
+   * - CRC-32
+     - payload "123456789" (bytes ``31`` to ``39``)
+     - field ``0xCBF43926``, sent ``26 39 F4 CB``
 
 West receive rules
 ------------------
 
 - Words are grouped in bursts from ``west_rx_sop`` to ``west_rx_eop``. A one-word burst has both flags set. A burst
-  belongs to one port, taken from ``west_rx_port`` of its first word.
+  belongs to one port, taken from ``west_rx_port`` of its first word. ``west_rx_valid`` may be low between the words
+  of a burst.
 - A burst starts with a packet at byte 0 and ends at a packet boundary. Packets follow each other with no gap.
   Byte enables are all set except in a burst's last word, where they are contiguous from byte 0.
 - A DPH is followed at once by its DPP in the same burst.
@@ -305,15 +339,19 @@ West receive rules
 A burst that breaks these rules is a framing error. The adapter counts it in ``DOWN_FRAMING_ERRORS`` and treats it as
 follows.
 
-- A packet start whose framing is not one of HPSTART, DPPSTART or LCSTART, or a DPPSTART that does not follow a DPH in
-  the same burst: the rest of the burst is dropped. A DPH whose data length exceeds 1024 is forwarded, and the rest
-  of the burst after it is dropped.
+- A packet start whose framing is not one of HPSTART, DPPSTART or LCSTART, or a DPPSTART that does not directly
+  follow a DPH in the same burst: the rest of the burst is dropped. A DPH whose data length exceeds 1024 is forwarded,
+  and the rest of the burst after it is dropped.
 - A burst that ends inside a packet: the tunneled packet in progress is completed on the east side with zero bytes to
-  its length, so the tunneled stream stays whole. For a DPP that is its current chunk, and no later chunk is sent. A
-  start whose framing is cut sends nothing, and a cut header packet or link command raises no other count.
+  its length, so the tunneled stream stays whole. For a DPP that is its current chunk, and no later chunk is sent. A cut
+  right after DPPSTART sends the whole first chunk as zero bytes, and a cut exactly at a later chunk boundary sends no
+  further chunk. A start whose framing is cut sends nothing, and a cut header packet or link command raises no other
+  count.
 - A DPH followed by anything but a DPP, or at the end of its burst, is forwarded and counted.
-- Each occurrence counts once: a bad end framing, a cut, a DPH without its DPP, a run of words outside a burst, and
-  a new burst while one is still open (the open one is cut).
+- Each occurrence counts once: a bad end framing, a cut, a DPH without its DPP, a run of words outside a burst (up to
+  its ``eop`` or the next ``sop``), and a new burst while one is still open. The new burst cuts the open one and counts
+  once, whatever the cut leaves open (a cut packet, a DPH without its DPP, a DPP cut in its CRC-32 or end framing). It
+  is not counted when the open burst is already being dropped after a framing error.
 - A DPP whose last four bytes are not END END END EPF is forwarded, since the end framing is not carried.
 
 West transmit rules
@@ -502,7 +540,8 @@ unchanged, and takes no other part.
   own rules. The protocol models leave crossing requests out.
 - Keepalives are regenerated on the west side. When no word of port ``p`` has been sent on ``west_tx`` for
   ``KEEPALIVE`` cycles, and the port is not held, the adapter sends an LUP on port ``p`` within 100 further cycles,
-  not counting cycles in which ``west_tx_ready`` is low. ``KEEPALIVE`` of 0 turns this off.
+  not counting cycles in which ``west_tx_ready`` is low. ``KEEPALIVE`` of 0 turns this off. After a ``west_tx`` stall
+  of several ``KEEPALIVE`` intervals, several LUPs of a port may follow one another.
 - The adapter never answers for the far end.
 - An LBAD from the host starts a local retry of its port, as the next section states, and still goes east. The far
   end then runs its own retry. Its LRTY is dropped, and its resends meet the receive filter.
@@ -525,8 +564,9 @@ Downstream copies:
   no copy.
 - Downstream copies are released by an LGOOD_n from east for the oldest copy of the port, and all at once by an LRTY
   from west.
-- Only the oldest copy of a port is replayed, when it has been unacknowledged for ``REPLAY_TIMEOUT`` cycles. After
-  ``REPLAY_LIMIT`` replays the copy is released and counted in ``STORE_ERRORS``.
+- Only the oldest copy of a port is replayed, when it has been unacknowledged for ``REPLAY_TIMEOUT`` cycles. A copy
+  whose replays have reached or passed ``REPLAY_LIMIT``, also after the limit is lowered, is released at its next
+  timeout instead and counted in ``STORE_ERRORS``.
 
 Upstream copies and the local retry:
 
@@ -591,6 +631,9 @@ Upstream copies and the local retry:
 
 Outcomes where requests meet:
 
+- LGOOD_n from east against a capture of its port, which meet on the last acknowledged HSN: a header packet whose
+  last word ``west_rx`` takes at edge N is judged against an LGOOD_n whose payload ``east_rx`` takes at edge N + 1 or
+  earlier, and not against one taken later.
 - Capture against replay on one slot: a slot that holds a copy is never reused. Each port takes the 128 slots of its
   own half of the store in turn, and copies leave only from the oldest end, so the next slot is always free. When the
   port's list of 4 is full, the header packet is forwarded without a copy and counted in ``STORE_ERRORS``.
@@ -652,7 +695,7 @@ Resets
      - ``ring_out`` is idle (``0x00``); a request in progress is lost without a response
    * - other domain
      - the ring keeps running; a ring access that is pending, or arrives while the core is in reset or has not yet
-       reported its reset to the ring, ends with status ``0x04`` and no data
+       reported its reset to the ring, ends with status ``0x04``
      - the core keeps running on its current configuration
    * - ends
      - the core leaves reset at edge 2 after ``rst_n`` rises; ``west_rx_ready`` rises at edge 3, and the 1024 credit
@@ -691,8 +734,9 @@ The ring carries bytes on ``ring_clk``. ``0x00`` is idle. A frame is 7 bytes on 
   of the request's last byte.
 - The ring master has one request outstanding at a time, and ``ring_in`` is idle while the response is being sent.
   A request for node 1 that arrives while another is being served is taken off the ring and gets no response.
-- A write's response echoes the written data, whatever its status. A read of an unknown address returns zero data
-  with status ``0x02``. Status ``0x04`` always carries zero data.
+- A write's response echoes the written data, except with status ``0x04``, which carries zero data, and the write
+  then has no effect. A read of an unknown address returns zero data with status ``0x02``, and a read that ends with
+  status ``0x04`` also returns zero data.
 - A core reset that has just ended is reported to the ring for up to about three ``ring_clk`` cycles after it ends,
   and an access completing in that time gets ``0x04``.
 
@@ -817,7 +861,7 @@ is ignored and reports ``0x01``.
      - A header packet with good CRC-16 and CRC-5, past the last acknowledged HSN, finds its port's list of 4 full
        and goes without a copy.
    * - downstream
-     - A copy is released at the timeout after its ``REPLAY_LIMIT`` replays.
+     - A copy is released at a timeout instead of being replayed.
    * - downstream
      - An LGOOD_n from east finds a copy of another HSN at the head of the port's list. One that finds the list empty
        is not counted.
@@ -865,6 +909,7 @@ waits while a resend of that port is on its way, as the local retry's rules stat
 
 RC counters saturate at ``0xFFFF`` and are cleared only by a write or a core reset. A read returns the register as it
 stands after the third ``clk`` edge that follows ``ring_clk`` edge e + 2, where edge e takes the request's last byte.
+A write takes effect at the fourth ``clk`` edge that follows ``ring_clk`` edge e + 2.
 CRC errors are counted for every packet checked, including an upstream header packet that the receive filter then
 drops. Every counter but ``STORE_ERRORS`` counts at most two events a word. ``UP_HEC_ERRORS`` counts failed headers
 and ``sof`` bits inside packets. A write of any value clears one. When a clear and an event fall in the same core
