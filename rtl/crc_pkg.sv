@@ -2,12 +2,39 @@
 package crc_pkg;
 
   localparam logic [4:0]  CRC5_POLY  = 5'h05;
-  localparam logic [15:0] CRC16_POLY = 16'h1021;
+  localparam logic [15:0] CRC16_POLY = 16'h100B;
   localparam logic [31:0] CRC32_POLY = 32'h04C11DB7;
   localparam logic [7:0]  HEC_POLY   = 8'h07;
 
   localparam logic [15:0] CRC16_START = 16'hFFFF;
   localparam logic [31:0] CRC32_START = 32'hFFFFFFFF;
+
+  // FIELDS
+  // A CRC field holds the inverted remainder with its highest term in bit 0, so it is the bit-serial
+  // register below inverted and reversed. Fields wider than a byte are sent low byte first.
+  function automatic logic [4:0] crc5_field(input logic [4:0] state);
+    logic [4:0] field;
+    for (int i = 0; i < 5; i++) begin
+      field[i] = ~state[4 - i];
+    end
+    return field;
+  endfunction
+
+  function automatic logic [15:0] crc16_field(input logic [15:0] state);
+    logic [15:0] field;
+    for (int i = 0; i < 16; i++) begin
+      field[i] = ~state[15 - i];
+    end
+    return field;
+  endfunction
+
+  function automatic logic [31:0] crc32_field(input logic [31:0] state);
+    logic [31:0] field;
+    for (int i = 0; i < 32; i++) begin
+      field[i] = ~state[31 - i];
+    end
+    return field;
+  endfunction
 
   // BIT-SERIAL DEFINITIONS
   // Bits of each byte go in from bit 0, and the feedback is the register's top bit.
@@ -19,7 +46,7 @@ package crc_pkg;
       feedback = state[4] ^ bits[i];
       state    = {state[3:0], 1'b0} ^ (feedback ? CRC5_POLY : 5'h00);
     end
-    return ~state;
+    return crc5_field(state);
   endfunction
 
   function automatic logic [15:0] crc16_byte(input logic [15:0] state, input logic [7:0] data);
@@ -75,9 +102,9 @@ package crc_pkg;
     return next;
   endfunction
 
-  // CRC-16 of a header packet's 12 header bytes, as it is stored after them
+  // CRC-16 field of a header packet's 12 header bytes
   function automatic logic [15:0] crc16_header(input logic [95:0] header);
-    return ~crc16_bytes(CRC16_START, {32'd0, header}, 12);
+    return crc16_field(crc16_bytes(CRC16_START, {32'd0, header}, 12));
   endfunction
 
   // Header check over bytes 0 to 2 of a tunneled header
@@ -132,6 +159,7 @@ package crc_pkg;
     return rows;
   endfunction
 
+  // Rows of the CRC-16 field, so bit i of the field takes the register's bit 15 - i
   function automatic logic [16*96-1:0] crc16_header_rows();
     logic [16*96-1:0] rows;
     logic [15:0]      column;
@@ -139,15 +167,15 @@ package crc_pkg;
     for (int j = 0; j < 96; j++) begin
       column = crc16_bytes(16'd0, 128'd1 << j, 12);
       for (int i = 0; i < 16; i++) begin
-        rows[96*i + j] = column[i];
+        rows[96*i + j] = column[15 - i];
       end
     end
     return rows;
   endfunction
 
-  // Stored CRC-16 of twelve zero bytes, the constant part of crc16_header
+  // CRC-16 field of twelve zero bytes, the constant part of crc16_header
   function automatic logic [15:0] crc16_header_constant();
-    return ~crc16_bytes(CRC16_START, 128'd0, 12);
+    return crc16_field(crc16_bytes(CRC16_START, 128'd0, 12));
   endfunction
 
 endpackage

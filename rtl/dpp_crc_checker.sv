@@ -413,7 +413,7 @@ module dpp_crc_checker (
     if (reset) begin
       down_crc32_errors <= 2'd0;
     end else begin
-      down_crc32_errors <= {1'b0, half_valid & (~after_1 != half_received)};
+      down_crc32_errors <= {1'b0, half_valid & (crc_pkg::crc32_field(after_1) != half_received)};
     end
   end
 

@@ -15,9 +15,9 @@ module up_crc32_check (
   output logic [1:0]   errors
 );
 
-  // The bytes after the stored CRC-32 in the last lane are zero, so the state after that lane is the state
-  // after the stored CRC-32 advanced by the padding. A stored CRC-32 of B is right when that state equals
-  // (~B ^ reversed B) advanced by 4 bytes and the padding.
+  // A good CRC-32 field is the state inverted and reversed, so the state after it is all ones advanced by
+  // 4 zero bytes, whatever the payload. The bytes after the field in the last lane are zero, so the state
+  // after that lane is this residue advanced by the padding, a constant of the chunk length mod 4.
 
   function automatic logic [31:0] multiply(input logic [32*32-1:0] rows, input logic [31:0] value);
     logic [31:0] result;
@@ -42,21 +42,22 @@ module up_crc32_check (
   // State advanced by 1 to 4 lanes
   localparam logic [32*32-1:0] SHIFT_ROWS [4] = '{crc_pkg::crc32_state_rows(4), crc_pkg::crc32_state_rows(8),
                                                    crc_pkg::crc32_state_rows(12), crc_pkg::crc32_state_rows(16)};
-  localparam logic [32*32-1:0] BYTE_ROWS = crc_pkg::crc32_state_rows(1);
   // Start value advanced by 1 to 4 lanes
   localparam logic [31:0] START_SHIFTED [4] = '{crc_pkg::crc32_bytes(crc_pkg::CRC32_START, 128'd0, 4),
                                                 crc_pkg::crc32_bytes(crc_pkg::CRC32_START, 128'd0, 8),
                                                 crc_pkg::crc32_bytes(crc_pkg::CRC32_START, 128'd0, 12),
                                                 crc_pkg::crc32_bytes(crc_pkg::CRC32_START, 128'd0, 16)};
+  // State after a good field and 0 to 3 padding bytes, by chunk length mod 4
+  localparam logic [31:0] RESIDUE [4] = '{crc_pkg::crc32_bytes(32'hFFFFFFFF, 128'd0, 4),
+                                          crc_pkg::crc32_bytes(32'hFFFFFFFF, 128'd0, 7),
+                                          crc_pkg::crc32_bytes(32'hFFFFFFFF, 128'd0, 6),
+                                          crc_pkg::crc32_bytes(32'hFFFFFFFF, 128'd0, 5)};
 
-  // STAGE 1: LANE TERMS AND STORED VALUES
+  // STAGE 1: LANE TERMS
   logic [31:0] lane_value [4];
   logic [31:0] term [4][4];             // term[lane][m]: the lane followed by m zero lanes
-  logic [31:8] last_lane [2];           // upper bytes of the last payload lane of each port
-  logic [31:0] stored [4];              // stored CRC-32 if the lane ends a payload
   logic [1:0]  end_slot_lane [2];
   logic [1:0]  end_slot_valid;
-  logic [31:0] expected_start [2];
   logic [1:0]  open_set;
   logic [1:0]  open_clear;
 
@@ -88,31 +89,6 @@ module up_crc32_check (
     end
   end
 
-  // The stored value straddles two lanes when the payload length is not a multiple of 4
-  always_comb begin
-    logic        have_previous;
-    logic        previous_port;
-    logic [31:8] previous;
-    logic [31:8] preceding;
-    have_previous = 1'b0;
-    previous_port = 1'b0;
-    previous      = 24'd0;
-    for (int lane = 0; lane < 4; lane++) begin
-      preceding = (have_previous & (previous_port == lane_port[lane])) ? previous : last_lane[lane_port[lane]];
-      case (lane_tail[2*lane +: 2])
-        2'd1:    stored[lane] = {lane_value[lane][7:0], preceding[31:8]};
-        2'd2:    stored[lane] = {lane_value[lane][15:0], preceding[31:16]};
-        2'd3:    stored[lane] = {lane_value[lane][23:0], preceding[31:24]};
-        default: stored[lane] = lane_value[lane];
-      endcase
-      if (data_lanes[lane]) begin
-        have_previous = 1'b1;
-        previous_port = lane_port[lane];
-        previous      = lane_value[lane][31:8];
-      end
-    end
-  end
-
   // Two data packets can end in one word, never more
   always_comb begin
     end_slot_valid   = 2'b00;
@@ -126,19 +102,6 @@ module up_crc32_check (
         end_slot_valid[0] = 1'b1;
       end
     end
-  end
-
-  for (genvar slot = 0; slot < 2; slot++) begin : expectation
-    logic [31:0] value;
-    logic [31:0] reversed;
-
-    assign value = stored[end_slot_lane[slot]];
-
-    for (genvar i = 0; i < 32; i++) begin : reverse
-      assign reversed[i] = value[31 - i];
-    end
-
-    assign expected_start[slot] = multiply(SHIFT_ROWS[0], ~value ^ reversed);
   end
 
   // A payload opens with a first chunk and closes with a last chunk
@@ -157,19 +120,6 @@ module up_crc32_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      last_lane[0] <= 24'd0;
-      last_lane[1] <= 24'd0;
-    end else if (word_valid) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (data_lanes[lane]) begin
-          last_lane[lane_port[lane]] <= lane_value[lane][31:8];
-        end
-      end
-    end
-  end
-
   logic        term_valid;
   logic [31:0] term_value [4][4];
   logic [3:0]  term_data;
@@ -178,7 +128,6 @@ module up_crc32_check (
   logic [1:0]  term_slot_valid;
   logic [1:0]  term_slot_lane [2];
   logic [1:0]  term_slot_tail [2];
-  logic [31:0] term_expected [2];
   logic [1:0]  term_open_set;
   logic [1:0]  term_open_clear;
   logic        term_clk;
@@ -210,7 +159,6 @@ module up_crc32_check (
     for (int slot = 0; slot < 2; slot++) begin
       term_slot_lane[slot] <= end_slot_lane[slot];
       term_slot_tail[slot] <= lane_tail[2*end_slot_lane[slot] +: 2];
-      term_expected[slot]  <= expected_start[slot];
     end
   end
 
@@ -283,24 +231,9 @@ module up_crc32_check (
     end
   end
 
-  // Padding bytes advance the expected state a byte at a time
+  // Expected state by padding
   for (genvar slot = 0; slot < 2; slot++) begin : padding
-    logic [31:0] one_byte;
-    logic [31:0] two_bytes;
-    logic [31:0] three_bytes;
-
-    assign one_byte    = multiply(BYTE_ROWS, term_expected[slot]);
-    assign two_bytes   = multiply(BYTE_ROWS, one_byte);
-    assign three_bytes = multiply(BYTE_ROWS, two_bytes);
-
-    always_comb begin
-      case (term_slot_tail[slot])
-        2'd1:    expected[slot] = three_bytes;
-        2'd2:    expected[slot] = two_bytes;
-        2'd3:    expected[slot] = one_byte;
-        default: expected[slot] = term_expected[slot];
-      endcase
-    end
+    assign expected[slot] = RESIDUE[term_slot_tail[slot]];
   end
 
   logic        run_valid;
