@@ -59,6 +59,7 @@ module ring_node (
   logic        core_reset_seen_sync;
   logic        core_reset_report;
   logic        core_reset_blocked;   // no request served until the ring has seen the reset
+  logic        core_reset_armed;     // acknowledgement seen low since the reset
 
   logic        start;
   logic        execute;
@@ -114,18 +115,27 @@ module ring_node (
   );
 
   // CORE RESET REPORT
-  // Reset blocks requests until the ring has seen the report. The report
-  // rises only once the ring has dropped its last acknowledgement, so a
-  // second reset shortly after the first is reported in full.
+  // A high acknowledgement clears the block only after a low one has been seen
+  // since the reset, because the ring side can hold a high one from power-up.
+  // A reset that outlasts the round trip ends with the acknowledgement high, so
+  // the report then drops and rises once more. The report rises only once the
+  // ring has dropped its last acknowledgement, so a second reset shortly after
+  // the first is reported in full.
   always_ff @(posedge clk) begin
     if (reset) begin
       core_reset_blocked <= 1'b1;
       core_reset_report  <= core_reset_report | ~core_reset_seen_sync;
-    end else if (core_reset_report & core_reset_seen_sync & ~request_sync) begin
-      core_reset_blocked <= 1'b0;
-      core_reset_report  <= 1'b0;
-    end else if (core_reset_blocked & ~core_reset_seen_sync) begin
-      core_reset_report <= 1'b1;
+      core_reset_armed   <= ~core_reset_seen_sync;
+    end else if (core_reset_blocked) begin
+      if (~core_reset_seen_sync) begin
+        core_reset_report <= 1'b1;
+        core_reset_armed  <= 1'b1;
+      end else if (core_reset_armed & ~request_sync) begin
+        core_reset_blocked <= 1'b0;
+        core_reset_report  <= 1'b0;
+      end else if (~core_reset_armed) begin
+        core_reset_report <= 1'b0;
+      end
     end
   end
 

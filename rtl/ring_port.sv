@@ -105,7 +105,9 @@ module ring_port (
 
   // HANDSHAKE
   // A new request waits for the last acknowledge to fall. While the core
-  // reports a reset, requests end with the reset status instead.
+  // reports a reset, requests end with the reset status instead. No request is
+  // raised while core_reset_seen is high, because the core can take a power-up
+  // value of it as the end of its reset and then serve the next request.
   assign finish = (access_state == WAITING) & ((request & acknowledge_sync) | core_reset_sync);
   assign abort  = core_reset_sync & ~(request & acknowledge_sync);
 
@@ -129,7 +131,7 @@ module ring_port (
             request        <= 1'b0;
             response_index <= 3'd1;
           end else if (~acknowledge_sync) begin
-            request <= 1'b1;
+            request <= ~core_reset_seen;
           end
         end
         default: begin
