@@ -4,6 +4,7 @@ module ring_node (
   input  logic        reset,
   input  logic        ring_clk,
   input  logic        ring_reset,
+  input  logic        ring_reset_n_pin,   // raw ring reset, ahead of its synchroniser
   input  logic        scan_en,
 
   input  logic [7:0]  ring_in,
@@ -106,11 +107,13 @@ module ring_node (
     .core_reset_seen   (core_reset_seen)
   );
 
+  // The raw ring reset holds both handshake lines low from power-up, because
+  // the ring side's flops keep their power-up values until its third edge.
   sync_2ff #(
     .WIDTH (2)
   ) u_ring_sync (
     .clk      (clk),
-    .data_in  ({request, core_reset_seen}),
+    .data_in  ({request & ring_reset_n_pin, core_reset_seen & ring_reset_n_pin}),
     .data_out ({request_sync, core_reset_seen_sync})
   );
 

@@ -546,6 +546,7 @@ module usb3_adapter (
     .reset               (core_reset),
     .ring_clk            (ring_clk),
     .ring_reset          (ring_reset),
+    .ring_reset_n_pin    (ring_rst_n),
     .scan_en             (scan_en),
     .ring_in             (ring_in),
     .ring_out            (ring_out),
