@@ -6,6 +6,11 @@ POPPY ?= poppy
 # Own checks run through this command.
 SIMULATE = $(POPPY) sim --threads 2 --build-threads 2 -nospecify
 
+# A flat netlist of word-level cells, as the equivalence reference is written, for the four-state reset simulation:
+# $(1) the netlist, $(2) the sources.
+WORD_NETLIST = $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(KIT_LIBS) $(MACRO_LIBS)) --ignore-assertions \
+  --all-boxes --threads 2 -o $(1) $(2)
+
 # The bench include runs the simulator through this command, with its files and plusargs behind it.
 BENCH_SIMULATOR = $(POPPY) sim --top $(BENCH_TOP) --timescale 1ns/1ps
 
