@@ -1520,7 +1520,7 @@ Own checks
 ----------
 
 Short scripts of our own hold the design to the targets that the sign-off command does not measure. ``make checks``
-runs the three that CI needs on the placed netlist. ``make own-signoff`` runs all of them on the final layout
+runs the three that CI needs, on the RTL and the placed netlist. ``make own-signoff`` runs all of them on the final layout
 (``build/pnr/final.def``, ``final.v`` and ``final.spef``), each with its log under ``build/checks/signoff``, and
 then lists every check as PASS or FAIL. It runs every check before it fails. ``make check-faults`` and
 ``make own-signoff-faults`` run the checks on planted faults, which ``tests/cases/check_faults.rst`` lists.
@@ -1537,7 +1537,8 @@ then lists every check as PASS or FAIL. It runs every check before it fails. ``m
      - every one of the 16 chains shifts a pattern from ``scan_in`` to ``scan_out`` through the netlist
    * - ``xcheck``
      - ``tests/reset_xcheck_tb.sv``
-     - no control output is unknown after each reset, in a four-state run of the RTL
+     - no control output is unknown after each reset, in four-state runs of the RTL and of a word-level netlist of it,
+       each with either reset released first at power-up
    * - ``vt-share``
      - ``tests/vt_share.py``
      - at most 35% of the cells are SLVT, taps, fill and decaps aside

@@ -26,31 +26,70 @@ endef
 
 # FOUR-STATE RESET SIMULATION
 # The simulator starts every variable at X. The sensor and SRAM models come from the bench, with the sensor's model in
-# place of its empty RTL shell.
+# place of its empty RTL shell. Both orders of release at power-up are run, each on the RTL and on a flat netlist of
+# word-level cells written from it. The netlist run is needed because the RTL takes an unknown condition as false and
+# keeps a flop's value, where the netlist's multiplexer gives X, as a real flop's power-up value can go either way.
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 XCHECK_RTL ?= $(filter-out rtl/thermal_sensor.sv,$(sort $(wildcard rtl/*.sv)))
 XCHECK_MODELS := tb/sensor_stimulus_pkg.sv $(sort $(wildcard tb/models/*.v)) tb/models/thermal_sensor_model.sv
-xcheck_files = tests/reset_xcheck_tb.sv $(XCHECK_MODELS) $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+XCHECK_ORDERS := ring_first core_first
+WORD_CELLS := $(shell yosys-config --datdir 2>/dev/null)/simlib.v
+sources = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+xcheck_files = tests/reset_xcheck_tb.sv $(XCHECK_MODELS) $(call sources,$(1))
+xcheck_netlist_files = tests/reset_xcheck_tb.sv $(XCHECK_MODELS) $(WORD_CELLS) $(1)
+
+define need_word_cells
+@test -f $(WORD_CELLS) || (echo "no word-level cell models at '$(WORD_CELLS)'" >&2; exit 1)
+endef
+
+# $(1) the netlist, $(2) the sources
+define word_netlist
+mkdir -p $(dir $(1))
+@echo "word-level netlist $(1)"
+@$(call WORD_NETLIST,$(1),$(call sources,$(2))) > $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
+endef
+
+# $(1) the sources, $(2) the netlist, $(3) the folder of the logs
+define xcheck_runs
+failed=0; for order in $(XCHECK_ORDERS); do \
+  echo "RTL, $$order"; \
+  ($(call run_check,$(SIMULATE) $(call xcheck_files,$(1)) +order=$$order,$(3)/rtl_$$order.log)) || failed=1; \
+  echo "netlist, $$order"; \
+  ($(call run_check,$(SIMULATE) $(call xcheck_netlist_files,$(2)) +order=$$order,$(3)/netlist_$$order.log)) \
+    || failed=1; \
+done; test $$failed -eq 0
+endef
 
 xcheck:
 	$(need_simulator)
-	mkdir -p $(XCHECK_DIR)
-	@$(call run_check,$(SIMULATE) $(call xcheck_files,$(XCHECK_RTL)),$(XCHECK_DIR)/run.log)
+	$(need_word_cells)
+	$(call word_netlist,$(XCHECK_DIR)/netlist/$(TOP).v,$(XCHECK_RTL))
+	@$(call xcheck_runs,$(XCHECK_RTL),$(XCHECK_DIR)/netlist/$(TOP).v,$(XCHECK_DIR))
 
-# Each fault case runs the bench with one RTL file copied under the build folder and patched: the credit counter
-# without its reset, and the clock gate wrapper without the reset in its enable, so that gated flops miss the reset.
-xcheck_patched = $(patsubst rtl/$(2),$(XCHECK_DIR)/$(1)/$(2),$(XCHECK_RTL))
+# Each fault case runs one order of the bench, with the files that its patch names copied under the build folder and
+# patched: the credit counter without its reset, and the clock gate wrapper without the reset in its enable, so that
+# gated flops miss the reset.
+# $(1) the case, $(2) the files it patches
+define patch_copy
+rm -rf $(XCHECK_DIR)/$(1)
+mkdir -p $(XCHECK_DIR)/$(1)/rtl
+cp $(addprefix rtl/,$(2)) $(XCHECK_DIR)/$(1)/rtl/
+patch --quiet --forward --reject-file=- -d $(XCHECK_DIR)/$(1) -p1 < tests/cases/$(1).patch
+endef
 
+patched = $(foreach file,$(3),$(if $(filter $(notdir $(file)),$(2)),$(XCHECK_DIR)/$(1)/rtl/$(notdir $(file)),$(file)))
+
+# $(1) the case, $(2) the files it patches, $(3) the order, $(4) the line that the check must print
 define xcheck_fault
-mkdir -p $(XCHECK_DIR)/$(1)
-patch --quiet --forward --reject-file=- -o - rtl/$(2) tests/cases/$(1).patch > $(XCHECK_DIR)/$(1)/$(2)
-@$(call expect_failure,$(SIMULATE) $(call xcheck_files,$(xcheck_patched)),$(XCHECK_DIR)/$(1)/run.log,$(3))
+$(call patch_copy,$(1),$(2))
+@$(call expect_failure,$(SIMULATE) $(call xcheck_files,$(call patched,$(1),$(2),$(XCHECK_RTL))) +order=$(3), \
+  $(XCHECK_DIR)/$(1)/run.log,$(4))
 endef
 
 xcheck-fault:
 	$(need_simulator)
-	$(call xcheck_fault,reset_xcheck_unreset_credit,credit_grant.sv,^FAIL .*east_rx_credit unknown)
-	$(call xcheck_fault,reset_xcheck_gate_without_reset,clock_gate.sv,^FAIL .*east_tx_keep unknown)
+	$(call xcheck_fault,reset_xcheck_unreset_credit,credit_grant.sv,ring_first,^FAIL .*east_rx_credit unknown)
+	$(call xcheck_fault,reset_xcheck_gate_without_reset,clock_gate.sv,ring_first,^FAIL .*east_tx_keep unknown)
 
 # SCAN SHIFT SIMULATION
 # The kit models RVT cells only. Their LVT and SLVT twins are made by name under the build folder, without the

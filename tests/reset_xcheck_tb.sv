@@ -6,6 +6,8 @@ module reset_xcheck_tb;
   localparam realtime RING_PERIOD = 10.0;
   localparam int      CORE_RESET_CYCLES = 8;
   localparam int      RING_RESET_CYCLES = 6;
+  localparam int      CORE_FIRST_RESET_CYCLES = 5;
+  localparam realtime CORE_FIRST_RING_EDGE = 12.0;   // first ring edge once the core has left reset
   localparam int      WATCH_CYCLES = 1500;   // longer than the 1024 credit pulses after a core reset
   localparam int      OUTPUTS = 10;
   localparam int      PHASES = 3;
@@ -49,16 +51,28 @@ module reset_xcheck_tb;
 
   usb3_adapter dut (.*);
 
+  // RESET ORDER
+  // Both orders are allowed at power-up. +order=core_first releases rst_n after 5 cycles, before the ring clock starts.
+  bit core_first = $test$plusargs("order=core_first");
+
+  initial begin
+    string order;
+    if ($value$plusargs("order=%s", order) && order != "ring_first" && order != "core_first") begin
+      $fatal(1, "unknown reset order '%s'", order);
+    end
+  end
+
   // CLOCKS
   initial begin
     clk = 1'b0;
     forever #(CORE_PERIOD / 2) clk = ~clk;
   end
 
-  // The ring clock starts a third of a period late so that its edges never meet the core's.
+  // The ring clock starts a third of a period late so that its edges never meet the core's. With the core first, its
+  // first edge comes at 12 ns, after the core has left reset, which also keeps the edges apart.
   initial begin
     ring_clk = 1'b0;
-    #(RING_PERIOD / 3);
+    #(core_first ? CORE_FIRST_RING_EDGE - RING_PERIOD / 2 : RING_PERIOD / 3);
     forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
   end
 
@@ -228,6 +242,7 @@ module reset_xcheck_tb;
     ring_rst_n = 1'b0;
 
     // power-up, both held from time zero
+    phase_names[0] = core_first ? "both resets, core first" : "both resets, ring first";
     start_phase(0);
     fork
       begin
@@ -235,8 +250,12 @@ module reset_xcheck_tb;
         ring_rst_n = 1'b1;
       end
       begin
-        repeat (RING_RESET_CYCLES) @(negedge ring_clk);
-        @(negedge clk);
+        if (core_first) begin
+          repeat (CORE_FIRST_RESET_CYCLES) @(negedge clk);
+        end else begin
+          repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+          @(negedge clk);
+        end
         rst_n = 1'b1;
       end
     join
