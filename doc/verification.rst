@@ -1520,9 +1520,9 @@ Own checks
 ----------
 
 Short scripts of our own hold the design to the targets that the sign-off command does not measure. ``make checks``
-runs the three that CI needs, on the RTL and the placed netlist. ``make own-signoff`` runs all of them on the final layout
-(``build/pnr/final.def``, ``final.v`` and ``final.spef``), each with its log under ``build/checks/signoff``, and
-then lists every check as PASS or FAIL. It runs every check before it fails. ``make check-faults`` and
+runs the four that CI needs, on the RTL and the placed netlist. ``make own-signoff`` runs all of them on the final
+layout (``build/pnr/final.def``, ``final.v`` and ``final.spef``), each with its log under ``build/checks/signoff``,
+and then lists every check as PASS or FAIL. It runs every check before it fails. ``make check-faults`` and
 ``make own-signoff-faults`` run the checks on planted faults, which ``tests/cases/check_faults.rst`` lists.
 
 .. list-table::
@@ -1539,6 +1539,11 @@ then lists every check as PASS or FAIL. It runs every check before it fails. ``m
      - ``tests/reset_xcheck_tb.sv``
      - no control output is unknown after each reset, in four-state runs of the RTL and of a word-level netlist of it,
        each with either reset released first at power-up
+   * - ``ring-powerup``
+     - ``tests/ring_powerup_tb.sv``
+     - from a power-up state whose ring side holds a write of ``HOPID``, with ``rst_n`` released first, the core
+       serves no ring request before the ring domain has been reset and has acknowledged the core reset, and every
+       configuration register then reads its reset value through the ring
    * - ``vt-share``
      - ``tests/vt_share.py``
      - at most 35% of the cells are SLVT, taps, fill and decaps aside

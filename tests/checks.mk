@@ -1,8 +1,8 @@
 CHECKS_DIR := build/checks
 CHECKS_PYTHON ?= python3 -B
 
-.PHONY: checks xcheck scan-sim vt-share check-faults xcheck-fault scan-sim-fault vt-share-fault
-checks: xcheck scan-sim vt-share
+.PHONY: checks xcheck ring-powerup scan-sim vt-share check-faults xcheck-fault scan-sim-fault vt-share-fault
+checks: xcheck ring-powerup scan-sim vt-share
 
 # RUN AND JUDGE
 # A check passes when its run exits 0 and its closing line counts no failure. A fault case passes only when the check
@@ -90,6 +90,17 @@ xcheck-fault:
 	$(need_simulator)
 	$(call xcheck_fault,reset_xcheck_unreset_credit,credit_grant.sv,ring_first,^FAIL .*east_rx_credit unknown)
 	$(call xcheck_fault,reset_xcheck_gate_without_reset,clock_gate.sv,ring_first,^FAIL .*east_tx_keep unknown)
+
+# POWER-UP RING HANDSHAKE
+# The bench forces one failing power-up state of the ring handshake for 10 ps, releases rst_n first and reads the
+# configuration registers back through the ring.
+POWERUP_DIR := $(CHECKS_DIR)/ring_powerup
+powerup_files = tests/ring_powerup_tb.sv $(XCHECK_MODELS) $(call sources,$(1))
+
+ring-powerup:
+	$(need_simulator)
+	mkdir -p $(POWERUP_DIR)
+	@$(call run_check,$(SIMULATE) $(call powerup_files,$(XCHECK_RTL)),$(POWERUP_DIR)/run.log)
 
 # SCAN SHIFT SIMULATION
 # The kit models RVT cells only. Their LVT and SLVT twins are made by name under the build folder, without the

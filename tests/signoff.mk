@@ -107,6 +107,7 @@ own-signoff:
 	@$(call own_check,scan-sim,scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(OWN_SIGNOFF_DIR)/scan)
 	@$(call own_check,vt-share,vt-share VT_NETLIST=$(FINAL_NETLIST))
 	@$(call own_check,xcheck,xcheck XCHECK_DIR=$(OWN_SIGNOFF_DIR)/xcheck)
+	@$(call own_check,ring-powerup,ring-powerup POWERUP_DIR=$(OWN_SIGNOFF_DIR)/ring_powerup)
 	@$(call own_check,clock-report,clock-report CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) \
 	  CLOCK_DIR=$(OWN_SIGNOFF_DIR)/clock_report)
 	@$(call own_check,floorplan-check,floorplan-check)

@@ -60,15 +60,15 @@ The test command, which CI runs on every landing:
 
 It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, the flow
 through global placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early
-checks on the placed DEF, and the project's own checks (floorplan and scan rules, four-state reset simulation, SLVT
-share), each of which is also seen to fail on a bad input kept in `tests/cases/`.
+checks on the placed DEF, and the project's own checks (floorplan and scan rules, four-state reset simulation, power-up
+ring handshake, SLVT share), each of which is also seen to fail on a bad input kept in `tests/cases/`.
 
 Every view is rebuilt from a clean checkout with these targets:
 
 | target | what it does |
 |---|---|
 | `make signoff` | the release's layout to GDS, the whole `signoff run` and `make own-signoff`, then the functional ECO on that layout with its proof, its own `signoff run` and `make own-signoff-eco`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make own-signoff` | the project's own checks on the final layout: scan shift through every chain, SLVT share, four-state reset simulation, clock report, floorplan and utilization at placement, sensor supply drop |
+| `make own-signoff` | the project's own checks on the final layout: scan shift through every chain, SLVT share, four-state reset simulation, power-up ring handshake, clock report, floorplan and utilization at placement, sensor supply drop |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, one SDC a mode written by the timer, and the sensor's LEF, Liberty and stub, in `build/handoff` |
 | `make handoff-readback` | the hand-off views read back into the timer with the block in a wrapper, and the LEF's pins against the GDS and `doc/pins.rst` |
 | `make picture` | `doc/images/placed.png` from the placed DEF |
