@@ -1,7 +1,8 @@
 CHECKS_DIR := build/checks
 CHECKS_PYTHON ?= python3 -B
 
-.PHONY: checks xcheck ring-powerup scan-sim vt-share check-faults xcheck-fault scan-sim-fault vt-share-fault
+.PHONY: checks xcheck ring-powerup scan-sim vt-share check-faults xcheck-fault ring-powerup-fault scan-sim-fault \
+  vt-share-fault
 checks: xcheck ring-powerup scan-sim vt-share
 
 # RUN AND JUDGE
@@ -66,30 +67,43 @@ xcheck:
 	$(call word_netlist,$(XCHECK_DIR)/netlist/$(TOP).v,$(XCHECK_RTL))
 	@$(call xcheck_runs,$(XCHECK_RTL),$(XCHECK_DIR)/netlist/$(TOP).v,$(XCHECK_DIR))
 
-# Each fault case runs one order of the bench, with the files that its patch names copied under the build folder and
-# patched: the credit counter without its reset, and the clock gate wrapper without the reset in its enable, so that
-# gated flops miss the reset.
-# $(1) the case, $(2) the files it patches
+# Each fault case runs one order of the bench on the RTL or its netlist, with the files that its patch names copied
+# under the build folder and patched: the credit counter without its reset, the clock gate wrapper without the reset
+# in its enable, so that gated flops miss the reset, and the ring node and port with a core reset report that a
+# power-up value can end and a handshake that runs ahead of its reset.
+RING_FAULT := ring_report_from_power_up
+RING_FAULT_FILES := ring_node.sv ring_port.sv
+
+# $(1) the folder, $(2) the case, $(3) the files it patches
 define patch_copy
-rm -rf $(XCHECK_DIR)/$(1)
-mkdir -p $(XCHECK_DIR)/$(1)/rtl
-cp $(addprefix rtl/,$(2)) $(XCHECK_DIR)/$(1)/rtl/
-patch --quiet --forward --reject-file=- -d $(XCHECK_DIR)/$(1) -p1 < tests/cases/$(1).patch
+rm -rf $(1)
+mkdir -p $(1)/rtl
+cp $(addprefix rtl/,$(3)) $(1)/rtl/
+patch --quiet --forward --reject-file=- -d $(1) -p1 < tests/cases/$(2).patch
 endef
 
-patched = $(foreach file,$(3),$(if $(filter $(notdir $(file)),$(2)),$(XCHECK_DIR)/$(1)/rtl/$(notdir $(file)),$(file)))
+patched = $(foreach file,$(3),$(if $(filter $(notdir $(file)),$(2)),$(1)/rtl/$(notdir $(file)),$(file)))
 
 # $(1) the case, $(2) the files it patches, $(3) the order, $(4) the line that the check must print
 define xcheck_fault
-$(call patch_copy,$(1),$(2))
-@$(call expect_failure,$(SIMULATE) $(call xcheck_files,$(call patched,$(1),$(2),$(XCHECK_RTL))) +order=$(3), \
+$(call patch_copy,$(XCHECK_DIR)/$(1),$(1),$(2))
+@$(call expect_failure,$(SIMULATE) $(call xcheck_files,$(call patched,$(XCHECK_DIR)/$(1),$(2),$(XCHECK_RTL))) \
+  +order=$(3),$(XCHECK_DIR)/$(1)/run.log,$(4))
+endef
+
+define xcheck_netlist_fault
+$(call patch_copy,$(XCHECK_DIR)/$(1),$(1),$(2))
+$(call word_netlist,$(XCHECK_DIR)/$(1)/$(TOP).v,$(call patched,$(XCHECK_DIR)/$(1),$(2),$(XCHECK_RTL)))
+@$(call expect_failure,$(SIMULATE) $(call xcheck_netlist_files,$(XCHECK_DIR)/$(1)/$(TOP).v) +order=$(3), \
   $(XCHECK_DIR)/$(1)/run.log,$(4))
 endef
 
 xcheck-fault:
 	$(need_simulator)
+	$(need_word_cells)
 	$(call xcheck_fault,reset_xcheck_unreset_credit,credit_grant.sv,ring_first,^FAIL .*east_rx_credit unknown)
 	$(call xcheck_fault,reset_xcheck_gate_without_reset,clock_gate.sv,ring_first,^FAIL .*east_tx_keep unknown)
+	$(call xcheck_netlist_fault,$(RING_FAULT),$(RING_FAULT_FILES),core_first,^FAIL both resets. core first: west_tx)
 
 # POWER-UP RING HANDSHAKE
 # The bench forces one failing power-up state of the ring handshake for 10 ps, releases rst_n first and reads the
@@ -101,6 +115,16 @@ ring-powerup:
 	$(need_simulator)
 	mkdir -p $(POWERUP_DIR)
 	@$(call run_check,$(SIMULATE) $(call powerup_files,$(XCHECK_RTL)),$(POWERUP_DIR)/run.log)
+
+# The fault case is the ring node and port of the xcheck case above.
+POWERUP_FAULT_DIR := $(POWERUP_DIR)/$(RING_FAULT)
+POWERUP_FAULT_RTL = $(call patched,$(POWERUP_FAULT_DIR),$(RING_FAULT_FILES),$(XCHECK_RTL))
+POWERUP_FAULT_RUN = $(SIMULATE) $(call powerup_files,$(POWERUP_FAULT_RTL))
+
+ring-powerup-fault:
+	$(need_simulator)
+	$(call patch_copy,$(POWERUP_FAULT_DIR),$(RING_FAULT),$(RING_FAULT_FILES))
+	@$(call expect_failure,$(POWERUP_FAULT_RUN),$(POWERUP_FAULT_DIR)/run.log,^FAIL the core served,^FAIL HOPID)
 
 # SCAN SHIFT SIMULATION
 # The kit models RVT cells only. Their LVT and SLVT twins are made by name under the build folder, without the
@@ -156,4 +180,4 @@ vt-share-fault:
 	mkdir -p $(CHECKS_DIR)/vt_share
 	@$(call expect_failure,$(VT_FAULT_RUN),$(CHECKS_DIR)/vt_share/fault.log,^FAIL SLVT share)
 
-check-faults: xcheck-fault scan-sim-fault vt-share-fault
+check-faults: xcheck-fault ring-powerup-fault scan-sim-fault vt-share-fault
