@@ -4,6 +4,7 @@ module ring_node (
   input  logic        reset,
   input  logic        ring_clk,
   input  logic        ring_reset,
+  input  logic        ring_reset_n_pin,   // raw ring reset, ahead of its synchroniser
   input  logic        scan_en,
 
   input  logic [7:0]  ring_in,
@@ -59,6 +60,7 @@ module ring_node (
   logic        core_reset_seen_sync;
   logic        core_reset_report;
   logic        core_reset_blocked;   // no request served until the ring has seen the reset
+  logic        core_reset_armed;     // acknowledgement seen low since the reset
 
   logic        start;
   logic        execute;
@@ -105,27 +107,38 @@ module ring_node (
     .core_reset_seen   (core_reset_seen)
   );
 
+  // The raw ring reset holds both handshake lines low from power-up, because
+  // the ring side's flops keep their power-up values until its third edge.
   sync_2ff #(
     .WIDTH (2)
   ) u_ring_sync (
     .clk      (clk),
-    .data_in  ({request, core_reset_seen}),
+    .data_in  ({request & ring_reset_n_pin, core_reset_seen & ring_reset_n_pin}),
     .data_out ({request_sync, core_reset_seen_sync})
   );
 
   // CORE RESET REPORT
-  // Reset blocks requests until the ring has seen the report. The report
-  // rises only once the ring has dropped its last acknowledgement, so a
-  // second reset shortly after the first is reported in full.
+  // A high acknowledgement clears the block only after a low one has been seen
+  // since the reset, because the ring side can hold a high one from power-up.
+  // A reset that outlasts the round trip ends with the acknowledgement high, so
+  // the report then drops and rises once more. The report rises only once the
+  // ring has dropped its last acknowledgement, so a second reset shortly after
+  // the first is reported in full.
   always_ff @(posedge clk) begin
     if (reset) begin
       core_reset_blocked <= 1'b1;
       core_reset_report  <= core_reset_report | ~core_reset_seen_sync;
-    end else if (core_reset_report & core_reset_seen_sync & ~request_sync) begin
-      core_reset_blocked <= 1'b0;
-      core_reset_report  <= 1'b0;
-    end else if (core_reset_blocked & ~core_reset_seen_sync) begin
-      core_reset_report <= 1'b1;
+      core_reset_armed   <= ~core_reset_seen_sync;
+    end else if (core_reset_blocked) begin
+      if (~core_reset_seen_sync) begin
+        core_reset_report <= 1'b1;
+        core_reset_armed  <= 1'b1;
+      end else if (core_reset_armed & ~request_sync) begin
+        core_reset_blocked <= 1'b0;
+        core_reset_report  <= 1'b0;
+      end else if (~core_reset_armed) begin
+        core_reset_report <= 1'b0;
+      end
     end
   end
 
