@@ -88,3 +88,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# The ring reset pin also holds the ring's handshake lines low ahead of their synchroniser in the core, so that the
+# core sees no power-up request. It is asynchronous to clk, and that synchroniser takes its changes as it takes the
+# lines' own, so its path into clk has no bound.
+set_false_path -from [get_ports ring_rst_n] -to [get_clocks clk]
