@@ -285,6 +285,7 @@ module down_delineator
   logic [31:0]  deferred_words;
   logic         deferred_cut;
   logic         deferred_consumed;
+  logic         command_cut;           // a new burst cuts it
 
   // Start 1
   logic         end1;
@@ -414,6 +415,13 @@ module down_delineator
 
   assign deferred_cut      = s2_eop & (s2_count < {3'd0, deferred_first} + 5'd1);
   assign deferred_consumed = ((deferred_words == {LUP_WORD, LUP_WORD}) | (deferred_words == {LDN_WORD, LDN_WORD}) | (deferred_words == {LPMA_WORD, LPMA_WORD})) & ~deferred_cut;
+
+  // A new burst that cuts a deferred command still sends it, with its own first
+  // word. The command's missing bytes come from bytes 0 to 3 of that word, which
+  // hold the first start's framing and are never forwarded, so they are zeroed.
+  // The builder's alignment relies on those zeros, since the first start's piece
+  // then follows closer than four bytes.
+  assign command_cut = cut_before & deferred;
 
   // START 1
   assign end1      = |(start_onehot & s2_end_at);
@@ -588,6 +596,17 @@ module down_delineator
       pieces[0].lane   = 3'd0;
       pieces[0].closes = 1'b1;
       lane_start1      = deferred_consumed ? 3'd0 : 3'd2;
+    end
+
+    // Deferred link command cut by this burst
+    if (command_cut) begin
+      pieces[0].valid  = 1'b1;
+      pieces[0].header = HEADER_LC;
+      pieces[0].first  = {3'd0, deferred_first};
+      pieces[0].last   = {3'd0, deferred_first} + 5'd4;
+      pieces[0].lane   = 3'd0;
+      pieces[0].closes = 1'b1;
+      lane_start1      = 3'd2;
     end
 
     // First start
@@ -799,7 +818,7 @@ module down_delineator
   // deferred link command needs from the word before.
   always_comb begin
     word_valid        = processed;
-    word.data         = s2_data;
+    word.data         = command_cut ? {s2_data[127:32], 32'd0} : s2_data;
     word.port         = s2_sop ? s2_port : burst_port;
     word.last_word    = s2_eop;
     word.count        = s2_count;

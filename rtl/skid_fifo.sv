@@ -34,6 +34,7 @@ module skid_fifo
   queued_word_t     joined;
   queued_word_t     head_entry;
   logic             staged_valid;
+  logic             written_port;      // port of the word written before
   logic [3:0]       write_pointer;
   logic [3:0]       read_pointer;
   logic [3:0]       held;              // words in the entries
@@ -53,8 +54,10 @@ module skid_fifo
   logic             staged_clk;
   logic [DEPTH-1:0] entry_clk;
 
+  // Piece 0 goes on with the packet of the word written before. That word can
+  // belong to the other port when a new burst cuts a link command.
   assign incoming.word       = write_word;
-  assign incoming.piece_port = {4{write_word.port}};
+  assign incoming.piece_port = {{3{write_word.port}}, written_port};
 
   // JOINING
   // The encapsulator takes one word a cycle, so a burst that ends in up to 8
@@ -142,11 +145,15 @@ module skid_fifo
       staged_valid  <= 1'b0;
       head_valid    <= 1'b0;
       west_rx_ready <= 1'b0;
+      written_port  <= 1'b0;
     end else begin
       held          <= held_next;
       staged_valid  <= stage_write;
       head_valid    <= head_load | (head_valid & ~read);
       west_rx_ready <= count_next <= 5'd8;
+      if (write_valid) begin
+        written_port <= write_word.port;
+      end
       if (entry_kept) begin
         write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
       end

@@ -204,7 +204,9 @@ module tunnel_builder
   // PIECE PLACEMENT
   // ==========================================================================
   // Each byte moves first by its piece's offset modulo 4, then whole lanes move.
-  // Pieces are at least four bytes apart in the word, or share their offset.
+  // Pieces are at least four bytes apart in the word, or share their offset. A link
+  // command cut by a new burst comes closer to the start after it, but the bytes
+  // that either could take from the other's offset are zero.
   logic [7:0]       source [19];
   logic [3:0]       enabled;
   logic [2:0]       lane_shift;
