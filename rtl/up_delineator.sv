@@ -59,6 +59,7 @@ module up_delineator (
   logic [127:0] input_data;
   logic [3:0]   input_keep;
   logic [3:0]   input_sof;
+  logic [127:0] input_lanes;           // lanes outside keep zeroed
   logic         input_clk;
 
   always_ff @(posedge clk) begin
@@ -83,8 +84,16 @@ module up_delineator (
     input_sof  <= east_rx_sof;
   end
 
+  // Lanes outside keep are zero bytes of their packet. The word is zeroed after the
+  // flops, so that each pin still goes straight into its flop, and stage 3 and the
+  // receive filter read the bytes that are forwarded.
+  for (genvar lane = 0; lane < 4; lane++) begin : kept_lanes
+    assign input_lanes[32*lane +: 32] = input_keep[lane] ? input_data[32*lane +: 32] : 32'd0;
+  end
+
   // STAGE 2: HEADER CHECK AND DECODE AT EVERY LANE
   // Each lane is decoded both as a possible header and as a possible payload lane.
+  // Header fields are read unmasked, since a header starts only in a lane inside keep.
   logic [3:0]   hec_good;
   logic [3:0]   port_known;
   logic [3:0]   port_select;
@@ -109,12 +118,14 @@ module up_delineator (
     logic [3:0]  pdf;
     logic [15:0] first_copy;
     logic [15:0] second_copy;
+    logic [2:0]  hsn;
 
     assign word        = input_data[32*lane +: 32];
     assign length      = word[23:16];
     assign pdf         = word[15:12];
     assign first_copy  = word[15:0];
     assign second_copy = word[31:16];
+    assign hsn         = input_lanes[32*lane + 16 +: 3];
 
     assign hec_good[lane]    = crc_pkg::hec(word[23:0]) == word[31:24];
     assign port_known[lane]  = (word[7:0] == {1'b0, hopid_port0}) | (word[7:0] == {1'b0, hopid_port1});
@@ -132,16 +143,18 @@ module up_delineator (
     assign carried[lane]    = (claims[lane] > 7'(3 - lane)) ? claims[lane] - 7'(3 - lane) : 7'd0;
     assign carried_zero[lane] = claims[lane] <= 7'(3 - lane);
 
-    // As payload: a link command word and its copy, or a header packet's link control word
+    // As payload: a link command word and its copy, or a header packet's link control word.
+    // A lane outside keep is a zero word, whose CRC-5 fails, so keep gates these checks at
+    // their end and stays off their CRC path.
     assign lc_good[lane]      = input_keep[lane] & (crc_pkg::crc5(first_copy[10:0]) == first_copy[15:11]) & (first_copy == second_copy);
     assign lc_consumed[lane]  = (first_copy[10:0] == LRTY) | (first_copy[10:0] == LAU) | (first_copy[10:0] == LXU) | (first_copy[10:0] == LPMA) | (first_copy[10:0] == LUP) | (first_copy[10:0] == LDN);
-    assign control_good[lane] = crc_pkg::crc5(second_copy[10:0]) == second_copy[15:11];
+    assign control_good[lane] = input_keep[lane] & (crc_pkg::crc5(second_copy[10:0]) == second_copy[15:11]);
 
     // The receive filter compares here, a cycle ahead. In the next cycle only a packet decided now can
     // still move the expected HSN.
     for (genvar port = 0; port < 2; port++) begin : hsn_compare
-      assign hsn_now[lane][port]  = second_copy[2:0] == expected_now[port];
-      assign hsn_next[lane][port] = second_copy[2:0] == expected_now[port] + 3'd1;
+      assign hsn_now[lane][port]  = hsn == expected_now[port];
+      assign hsn_next[lane][port] = hsn == expected_now[port] + 3'd1;
     end
   end
 
@@ -184,7 +197,7 @@ module up_delineator (
   );
 
   always_ff @(posedge decoded_clk) begin
-    decoded_data         <= input_data;
+    decoded_data         <= input_lanes;
     decoded_keep         <= input_keep;
     decoded_sof          <= input_sof;
     decoded_hec_good     <= hec_good;
@@ -343,7 +356,7 @@ module up_delineator (
     always_comb begin
       if (header_kept[lane]) begin
         write_word[32*lane +: 32] = {word[31:8], 7'd0, decoded_port[lane]};
-      end else if (payload_kept[lane] & decoded_keep[lane]) begin
+      end else if (payload_kept[lane]) begin
         write_word[32*lane +: 32] = word;
       end else begin
         write_word[32*lane +: 32] = 32'd0;
