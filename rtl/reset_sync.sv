@@ -14,7 +14,14 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  // Scan test drives the reset straight from its pin
-  assign reset = scan_mode ? ~reset_n_in : stage2;
+  // SCAN BYPASS
+  // Scan test drives the reset straight from its pin. The two terms are kept
+  // apart in synthesis, so that scan_mode = 0 blocks the pin in the netlist.
+  logic pin_reset;
+  logic synced_reset;
+
+  assign pin_reset    = scan_mode & ~reset_n_in;
+  assign synced_reset = ~scan_mode & stage2;
+  assign reset        = pin_reset | synced_reset;
 
 endmodule
