@@ -30,6 +30,11 @@ read_rtl -top $::env(DESIGN_TOP) -ignore_assertions {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The two terms of each reset synchroniser's scan bypass stay nets of their own. Mapped as one function, the ring
+# reset's bypass once came out with the pin in a consensus term that scan_mode = 0 does not block, and the crossing
+# check then traced ring_rst_n into the ring port's registers.
+set_dont_touch [get_nets {u_core_reset_sync.pin_reset u_core_reset_sync.synced_reset u_ring_reset_sync.pin_reset u_ring_reset_sync.synced_reset}]
+
 # Port budgets count from the mean clock arrival at the registers, as sign-off reads them. A zero latency keeps the
 # tool from moving port delays by its own estimate of the clock tree, which made outputs 160 ps late and inputs early.
 set_clock_latency 0 [all_clocks]
