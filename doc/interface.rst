@@ -7,9 +7,7 @@ direction. Downstream traffic runs from west to east, upstream traffic from east
 reached over an 8-bit register ring on its own clock.
 
 This note gives what is seen at the ports and in the registers. Everything a testbench needs is here or in the
-packet formats below. Unit structure, pipeline and physical design are in the plan. The note describes release 1.2,
-whose RTL is ``rtl/`` with the patches in ``eco/`` applied. Release 1.1 counts a resend as sent once the merge point
-has taken it, and the release note gives what that changes at the ports.
+packet formats below. Unit structure, pipeline and physical design are in the plan.
 
 Conventions
 -----------
@@ -694,8 +692,8 @@ Resets
        buffers, stores, credits, counters and registers are cleared to their reset values
      - ``ring_out`` is idle (``0x00``); a request in progress is lost without a response
    * - other domain
-     - the ring keeps running; a ring access that is pending, or arrives while the core is in reset or has not yet
-       reported its reset to the ring, ends with status ``0x04``
+     - the ring keeps running; a ring access that is pending, or arrives during the reset or while the reset is
+       still reported to the ring, ends with status ``0x04``
      - the core keeps running on its current configuration
    * - ends
      - the core leaves reset at edge 2 after ``rst_n`` rises; ``west_rx_ready`` rises at edge 3, and the 1024 credit
@@ -703,9 +701,17 @@ Resets
      - the ring side leaves reset at edge 2 after ``ring_rst_n`` rises; a request whose first byte ``ring_in``
        carries at edge 3 or later is served
 
-A core reset however short is reported to the ring domain. The core sets a flag in reset and clears it only after the
-ring domain has acknowledged it through its synchroniser, and serves no ring request while the flag is set. So a
-request pending across a core reset is never served twice and never answered with reset values as good data.
+A core reset however short is reported to the ring domain. The core sets a flag in reset and serves no ring request
+while it is set. It clears the flag only after the ring's acknowledgement of the report has been seen low and then
+high since the reset, which takes a full round trip of this reset's report. While ``ring_rst_n`` is low, the ring's
+request and acknowledgement are held low ahead of the core's synchroniser, so the core sees neither. No request made
+of the ring side's power-up state is therefore served, whichever reset ends first, and a request pending across a
+core reset is never served twice or answered with reset values as good data.
+
+A 4-cycle core reset is reported to the ring until 4.1 to 4.8 ``ring_clk`` cycles after ``rst_n`` rises. A core reset
+long enough for the ring to acknowledge it before it ends leaves the acknowledgement high, which the core does not
+take as the end. The report then stays up until the reset ends, drops for about 3 ``ring_clk`` cycles while the
+acknowledgement falls, and is up again for about 3 more, until 7.2 to 8.2 ``ring_clk`` cycles after ``rst_n`` rises.
 
 Register ring
 -------------
@@ -737,8 +743,8 @@ The ring carries bytes on ``ring_clk``. ``0x00`` is idle. A frame is 7 bytes on 
 - A write's response echoes the written data, except with status ``0x04``, which carries zero data, and the write
   then has no effect. A read of an unknown address returns zero data with status ``0x02``, and a read that ends with
   status ``0x04`` also returns zero data.
-- A core reset that has just ended is reported to the ring for up to about three ``ring_clk`` cycles after it ends,
-  and an access completing in that time gets ``0x04``.
+- A core reset that has just ended is reported to the ring for up to about 9 ``ring_clk`` cycles after it ends, and
+  an access completing in that time gets ``0x04``.
 
 Status values: ``0x01`` done, ``0x02`` no such register, ``0x04`` core in reset.
 

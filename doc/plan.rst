@@ -323,8 +323,13 @@ Clocks, resets and modes
 - ``rst_n`` and ``ring_rst_n`` are synchronised into their domains by ``reset_sync`` and released synchronously. Core
   flops have synchronous resets, so every one can take the kit's scan flop, which has no asynchronous reset. In
   ``scan_mode`` the synchronised resets follow their ports.
-- A flag in the core domain, set by reset and cleared only after the ring domain has acknowledged it through its
-  synchroniser, makes even a 4-cycle core reset visible to the ring.
+- A flag in the core domain, set by reset and cleared only after the ring's acknowledgement has been seen low and
+  then high since the reset, makes even a 4-cycle core reset visible to the ring. No ring request is served while it
+  is set.
+- The raw ``ring_rst_n`` holds the ring's request and acknowledgement low ahead of the core's synchroniser, because
+  the ring side's flops keep their power-up values until its synchronised reset acts. With the flag's rule, the core
+  then serves no request made of the ring side's power-up state, whichever reset ends first. The pin is asynchronous
+  to ``clk``, so its path into that synchroniser is a false path.
 - Clock gating uses the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with its test enable on ``scan_en``. The
   wrapper ORs its domain's synchronised reset into the enable, so synchronous reset reaches every gated flop. Gates
   sit on each direction's pipeline register groups, the regenerator and the ring crossing registers.
@@ -393,8 +398,9 @@ from the first synthesis with scan, placed, and is frozen at RTL freeze. The mac
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit ``5ec56d6``. Its netlist, with each flop counted at the size of the scan flop that
-replaces it before placement, holds 9,272.7 um2 of standard cells. The macros and the sensor hold 15,274.9 um2.
+The outline comes from the RTL frozen at commit ``5ec56d6``. Its netlist, with each flop counted at the size of the
+scan flop that replaces it before placement, holds 9,272.7 um2 of standard cells. The macros and the sensor hold
+15,274.9 um2.
 
 - Core area at 53%: (9,272.7 + 15,274.9) / 0.53 = 46,316 um2.
 - With 1.08 um between die and core on each side, the die height ``h`` solves (1.5 h - 2.16)(h - 2.16) = 46,316,
