@@ -11,9 +11,9 @@ Later changes to the architecture got the same kind of review, by reviewers who 
 requirements, the plan and the change. Rows C1 to C5 come from the review of the local retry toward the host, and
 rows D1 to D5 from the review of the skid FIFO's join of short words, which found no functional fault. Rows E1 to E3
 come from the review of the change for row B2, in which a resend counts as sent once its last byte has left
-``west_tx``, and their cases were simulated on the RTL of ``fe972af`` with that change applied. Where a row says the
-specification had departed from the RTL, the fix is to the documents alone. The plan was fixed as the table
-says, and each row names the test or run in this repository that covers it, with its state.
+``west_tx``, and their cases were simulated on the RTL with that change. Where a row says the specification had
+departed from the RTL, the fix is to the documents alone. The plan was fixed as the table says, and each row names
+the test or run in this repository that covers it, with its state.
 
 Bench runs are named by their plusargs (``+test=NAME``) and run with ``make bench``. A state of "open" means the test
 or run exists but has not passed yet, or has not been run; the README's table of open items gives the figures.
@@ -155,9 +155,10 @@ or run exists but has not passed yet, or has not been run; the README's table of
      - A 4-cycle core reset can fall between two ring clock edges, so a pending ring access is served twice or with
        reset values.
      - serious
-     - A core flag set in reset and cleared only after the ring domain acknowledged it; no ring request served while
-       it is set.
-     - ``+test=ring_vs_reset`` down to 4-cycle resets
+     - A core flag set in reset and cleared only after the ring domain's acknowledgement has been seen low and then
+       high since the reset; no ring request served while it is set.
+     - ``+test=ring_vs_reset`` down to 4-cycle resets, and the ring power-up check (``make ring-powerup``) from a
+       ring side that holds a request at power-up
    * - A4
      - With ``STARTS_PER_WORD`` at 1, the second start of a word has nowhere to wait, since credits cannot slow the
        switch.
@@ -176,9 +177,9 @@ or run exists but has not passed yet, or has not been run; the README's table of
        wait behind the other port's answer and that port's packet. The bench found answers of up to 133 cycles under
        interleaved upstream DPPs.
      - minor
-     - None in the RTL, which is frozen. The answer cannot go inside its port's packet, and the wait stays far
-       inside the host's PM_LC_TIMER. The bound is derived again in the interface note from the worst interleave,
-       the queue and the pipeline.
+     - None in the RTL. The answer cannot go inside its port's packet, and the wait stays far inside the host's
+       PM_LC_TIMER. The bound is derived again in the interface note from the worst interleave, the queue and the
+       pipeline.
      - ``+test=local_answers``: ``west_tx_ready`` drops under interleaved traffic, and sweeps that put an
        answer right behind an interleaved DPP (150 cycles) and behind the other port's answer (273 cycles), every
        answer within the note's bound
@@ -188,15 +189,13 @@ or run exists but has not passed yet, or has not been run; the README's table of
        taken it. The bench found it with the protocol model's counterexamples 15 and 18 and a ``REPLAY_TIMEOUT`` of
        60 cycles.
      - moderate
-     - Commit ``4d94b8a`` issues a resend read only when ``west_tx_ready`` was high in the cycle before, which left a
-       stall that begins after the read. Release 1.2 closes it at its cause, as a functional ECO on release 1.1's
-       layout (``eco/b2_resend_left.patch``): a resend counts as sent only once the ``west_tx`` word that holds its
-       last byte has been taken, and until then the overdue release does not take the port's oldest copy, as the
-       protocol model's rule for the ECO says. The interface note's rule on ``REPLAY_TIMEOUT`` for this case is gone.
-     - ``+test=retry``, its overdue groups, which fail on the RTL before ``4d94b8a``, and its stall group
-       (``test=retry_stall``, 578 stall lengths and starts), which fails on release 1.1's RTL in 117 cases and passes
-       on release 1.2's. ``make model-negative`` shows counterexample 20 on release 1.1's rule, and ``make model``
-       passes the ECO's rule. Closed in release 1.2.
+     - A resend counts as sent only once the ``west_tx`` word that holds its last byte has been taken, and until then
+       the overdue release does not take the port's oldest copy, as the protocol model's rule says. The resend read
+       also waits after a cycle with ``west_tx_ready`` low.
+     - ``+test=retry``, its overdue groups (``test=retry_overdue``), which fail when a resend read into a stall
+       counts as sent once the merge point has taken it, and its stall group (``test=retry_stall``, 578 stall lengths
+       and starts), which fails in 117 cases when any resend counts as sent there. ``make model-negative`` shows
+       counterexample 20 under that rule, and ``make model`` passes the rule above.
    * - C1
      - A header packet from east with a good CRC-16 and a bad CRC-5 in its link control word was forwarded without a
        copy but moved the receive filter's expected HSN on. The host answers it with LBAD, the local retry has no copy
@@ -205,7 +204,7 @@ or run exists but has not passed yet, or has not been run; the README's table of
      - Commit ``1dddeeb`` moves the expected HSN on only when the CRC-16 and the CRC-5 are both good, which is the
        capture's condition, so the far end's resend passes.
      - ``+test=retry``, its bad CRC-5 group (on each port, second of four behind a DPP, alone and behind a damaged
-       packet), which fails on the RTL before ``1dddeeb``
+       packet), which fails when the expected HSN moves on with a good CRC-16 alone
    * - C2
      - The specification had a retry's LRTY and resends wait during the port's low-power hold and its stream held
        firmly from the LBAD. The RTL starts no retry during the hold, ignores a hold that begins after the start, and
@@ -285,15 +284,14 @@ or run exists but has not passed yet, or has not been run; the README's table of
        ``STORE_ERRORS`` rises by 1 in the retry where the note gives 3 (two overdue releases and the LGOOD_n that then
        releases nothing).
      - moderate
-     - None in the RTL, which follows the model. The interface note of release 1.2 says that the oldest copy waits
-       while any resend of its port is on its way and can stay held until the retry's last resend has left, gives
-       the 14 cycles from the word that ends a resend only when no further resend of the port is offered first, and
-       says that an LGOOD_n that arrives while the copy is held releases it without a count. Fixed in release 1.2's
-       documents.
-     - ``+test=retry``, its group of two stalled resends (``+test=retry_two_stalls`` alone), with the bench patch of
-       ``310c4e9`` on the patched RTL: 15 retries, the first copy held through the second resend in 6 and released
-       there by the host's LGOOD_n without a count in 3, and both copies counted by 17 edges after the word that
-       ends the last resend otherwise. It fails on release 1.1's RTL.
+     - None in the RTL, which follows the model. The interface note says that the oldest copy waits while any resend
+       of its port is on its way and can stay held until the retry's last resend has left, gives the 14 cycles from
+       the word that ends a resend only when no further resend of the port is offered first, and says that an
+       LGOOD_n that arrives while the copy is held releases it without a count.
+     - ``+test=retry``, its group of two stalled resends (``+test=retry_two_stalls`` alone): 15 retries, the first
+       copy held through the second resend in 6 and released there by the host's LGOOD_n without a count in 3, and
+       both copies counted by 17 edges after the word that ends the last resend otherwise. It fails when the
+       overdue release takes a copy while a resend of its port is on its way.
    * - E2
      - The change leaves the regenerator section as it was. With ``west_tx_ready`` high, each resend begins on
        ``west_tx`` 9 cycles after the word that ends the one before and resends leave 10 cycles apart, where R4 lets
@@ -305,12 +303,11 @@ or run exists but has not passed yet, or has not been run; the README's table of
        ``resend_left``, which the retry does not compare. The timer section's claim that the modulo compare never goes
        wrong fails for a copy held through a stall of 2^24 cycles (13.4 ms), which then looks new again.
      - minor
-     - The regenerator note of release 1.2 adds the flag for a resend on its way to ``west_tx``, the read after
-       ``resend_left`` at R4 with the spacing of about 10 cycles, the held release at S5, the wait after a stall
-       with what it costs and without its old reason, the timer's wrap for a copy held through a long stall, and the
-       packer and the port of ``resend_left`` among the departures from the model. The wait after a stall goes with
-       the retry's stalls, not the departures, because the model's upstream runs wait the same way. Fixed in release
-       1.2's documents.
+     - The regenerator note gives the flag for a resend on its way to ``west_tx``, the read after ``resend_left`` at
+       R4 with the spacing of about 10 cycles, the held release at S5, the wait after a stall with what it costs,
+       the timer's wrap for a copy held through a long stall, and the packer and the port of ``resend_left`` among
+       the departures from the model. The wait after a stall goes with the retry's stalls, not the departures,
+       because the model's upstream runs wait the same way.
      - none needed for the text. The spacing was measured in the cases of E1 and E3.
    * - E3
      - The interface note puts the first resend on ``west_tx`` 5 cycles after the word that carries the LRTY. When a
@@ -318,11 +315,11 @@ or run exists but has not passed yet, or has not been run; the README's table of
        goes on sending after the LBAD, the packer holds the LRTY for its follower. The LRTY then leaves with the
        first 8 bytes of the resend in one word, and the resend's last 12 bytes follow in the next.
      - minor
-     - The interface note of release 1.2 gives the 5 cycles only with no packet waiting behind the hold, and says
-       that such a packet makes the LRTY wait for what follows it and leave in the same run as the first resend,
-       with the resend's first 8 bytes in its word when the LRTY starts at byte 0. The regenerator patch says the
-       same of the packer. Fixed in release 1.2's documents.
-     - ``+test=retry``, its group of an LRTY with a follower (``+test=retry_lrty_follower`` alone), with the bench
-       patch of ``310c4e9`` on the patched RTL: 23 offsets of the far end's packet around the LBAD, 7 LRTYs in one
-       word with the resend's first 8 bytes. It fails on release 1.1's RTL, whose word after the LRTY's carries
-       the follower's first 4 bytes behind the resend's last 12.
+     - The interface note gives the 5 cycles only with no packet waiting behind the hold, and says that such a
+       packet makes the LRTY wait for what follows it and leave in the same run as the first resend, with the
+       resend's first 8 bytes in its word when the LRTY starts at byte 0. The regenerator note says the same of the
+       packer.
+     - ``+test=retry``, its group of an LRTY with a follower (``+test=retry_lrty_follower`` alone): 23 offsets of the
+       far end's packet around the LBAD, 7 LRTYs in one word with the resend's first 8 bytes. It fails when the
+       packer holds a resend's last byte for a follower, since the word after the LRTY's then carries the follower's
+       first 4 bytes behind the resend's last 12.

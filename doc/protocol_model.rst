@@ -102,15 +102,14 @@ Resends behind a stalled ``west_tx``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The west packer sits between the merge point and ``west_tx``. It goes on taking what the merge point passes while
-``west_tx`` is stalled, holds it for as long as the stall lasts, and cannot drop it. The RTL of release 1.1 counts a
-resend as sent once the merge point has taken it, so a copy that the overdue release takes while its resend waits in
-the packer still reaches the partner after its release (design review row B2, counterexample 20). The
-resend read already waits after a cycle with ``west_tx_ready`` low, which covers a stall that begins before the read
-but not one that begins after it. The packer's own latency of about 4 cycles leaves the same window without any
-stall, only shorter.
+``west_tx`` is stalled, holds it for as long as the stall lasts, and cannot drop it. If a resend counted as sent once
+the merge point had taken it, a copy that the overdue release takes while its resend waits in the packer would still
+reach the partner after its release (design review row B2, counterexample 20). The resend read waits after a cycle
+with ``west_tx_ready`` low, which covers a stall that begins before the read but not one that begins after it. The
+packer's own latency of about 4 cycles leaves the same window without any stall, only shorter.
 
-We settled the following rule for an ECO, which release 1.2 carries. The regenerator model checks it with
-``SENT_REPORT`` set, and release 1.1's rule with it cleared.
+We settled the following rule, which the RTL follows. The regenerator model checks it with ``SENT_REPORT`` set, and
+the count at the merge point with it cleared.
 
 - The segment of a resend is marked at the merge point, and the packer carries the mark with its bytes to the
   ``west_tx`` word that holds the resend's last byte. In the cycle after that word is taken the packer pulses
@@ -231,8 +230,8 @@ error on either USB3 link), the message model shows that:
 
 With up to two faults (a header packet from the far end with a bad CRC-16, or a hit on the partner's link), the
 regenerator model shows the same order at the partner for the local retry, cycle by cycle, including a second LBAD.
-With ``west_tx`` stalled at any point and for any number of cycles, it shows under the rule for the ECO that a resend
-leaves ``west_tx`` only while its copy is held.
+With ``west_tx`` stalled at any point and for any number of cycles, it shows that a resend leaves ``west_tx`` only
+while its copy is held.
 
 The filter tells a duplicate from a new packet only while the sender's window is smaller than the HSN range. USB3 has
 4 credits against 8 numbers. With the model's window of 2 and HSN modulo 2, a replay of HSN 0 that follows HSN 1 is
@@ -300,8 +299,8 @@ In ``regenerator_upstream`` the packer passes each item on in the cycle the merg
 (``PACKER``). A low ``west_tx_ready`` stands for the other port's words ahead in the packer as well as for the
 partner's stall, and one cycle of it for the packer's own latency. The stall run (``regenerator_stall``) has 3 header
 packets and leaves out the other port's retry (``OTHER_RETRY``). In both runs the resend read waits after a cycle with
-``west_tx_ready`` low, as in the RTL, and ``SENT_REPORT`` is set. Cleared, it gives the RTL's rule, under which a
-resend counts as sent when the merge point takes it.
+``west_tx_ready`` low, as in the RTL, and ``SENT_REPORT`` is set. Cleared, it gives the rule under which a resend
+counts as sent when the merge point takes it.
 
 - The receiver sees no gap or duplicate, no LRTY without an LBAD waiting for it, and no resend ahead of its LRTY. A
   resend that the merge point took before an LBAD reached the adapter may reach the receiver after it, while the
@@ -470,11 +469,11 @@ as a bench test for this adapter, so the far end is a bench model.
    the retry so that the released slot is taken again. No resend carries port 1's header, and port 1's packets go on.
 #. Resend read during a capture (capture's priority). Bench test: back-to-back header packets of port 1 arrive while
    port 0 resends 4 copies, with the SRAM wrapper's check of one access a cycle on.
-#. Released copy sent after a stall (resend counted as sent at the merge point, the RTL's rule, design review row
-   B2). In the trace below the timeout is 2 ticks and each step is one cycle. We took it from a copy of the stall
-   model at eecbbca whose overdue release also waits in the cycles a resend is offered and taken, so that the
-   release falls inside the stall. The verifier's own shortest trace releases the copy in the cycle the merge point
-   takes its resend (step 6) and lets the resend leave in the next cycle.
+#. Released copy sent after a stall (resend counted as sent at the merge point, design review row B2). In the trace
+   below the timeout is 2 ticks and each step is one cycle. We took it from a copy of the stall model at eecbbca
+   whose overdue release also waits in the cycles a resend is offered and taken, so that the release falls inside
+   the stall. The verifier's own shortest trace releases the copy in the cycle the merge point takes its resend
+   (step 6) and lets the resend leave in the next cycle.
 
    1. HSN 0 is captured, and its copy is stamped at time 0.
    2. HSN 0 passes the merge point and leaves ``west_tx``, and is hit on the link. The receiver answers LBAD. Time 1.
@@ -491,10 +490,11 @@ as a bench test for this adapter, so the far end is a bench model.
    leaves. The host model answers LBAD to HSN 0. Once the LRTY has been taken on ``west_tx``, the host model drops
    ``west_tx_ready`` k cycles later, for k from 0 to 12, and holds it low for 2,000 cycles while the bench reads
    ``STORE_ERRORS`` over the ring. No resend of HSN 0 may appear on ``west_tx`` after ``STORE_ERRORS`` has counted
-   its copy's release. Under the rule for the ECO, HSN 0 is resent after the stall and counted only once it has
-   left, or is not resent when the stall begins before its read, or leaves ahead of the stall and is released by
-   its LGOOD. The RTL of the current release fails the test for the values of k at which the stall begins after the
-   read and before the resend has left, so the test stays a listed miss until the ECO.
+   its copy's release. HSN 0 is resent after the stall and counted only once it has left, or is not resent when
+   the stall begins before its read, or leaves ahead of the stall and is released by its LGOOD. With the resend
+   counted as sent at the merge point, the test fails for the values of k at which the stall begins after the read
+   and before the resend has left. The bench's ``test=retry_stall`` holds this case within its sweep of stall starts
+   and lengths.
 
 Every check was seen to fail once, on a copy of its model with one rule broken. Where an earlier check would have
 stopped the run first, that check was taken out of the copy as well. The rows above the local retry's were seen on

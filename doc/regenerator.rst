@@ -351,8 +351,9 @@ The regenerator model checks this pipeline at one port, with the merge point's g
 items and the other port's retry as a state that its LBAD starts and a free input ends. The RTL departs from the
 model in the points below, which the model does not check. The bench's retry runs cover the first four, except a
 retry that meets a low-power hold, which no bench run drives. Of the last two, ``test=retry_stall`` covers resends
-of a single copy behind a stalled ``west_tx``. No bench run yet drives a retry with two copies held through stalls or
-an LRTY that waits in the packer for the first resend (design review rows E1 and E3).
+of a single copy behind a stalled ``west_tx``, ``test=retry_two_stalls`` a retry with two copies held through stalls
+(design review row E1), and ``test=retry_lrty_follower`` an LRTY that waits in the packer for the first resend (row
+E3).
 
 - The model takes a snapshot of the list when the retry starts and holds the stream firmly from the LBAD. The RTL
   keeps no snapshot. It reads the live passed count and an offset from the head, holds the stream softly until the

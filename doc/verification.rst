@@ -324,10 +324,8 @@ without a mutant. It is empty at present.
 
 The seconds are those that ``make bench`` printed for the bench of commit ``1117370`` on the RTL of ``38b8e06``, on a
 loaded machine. The twelve runs took 17.3 s together, under sign-off's 40, plus about five minutes to build with four
-threads under that load. With the stall group of review row B2 (bench patch of commit ``e77b198``) on the RTL
-patched for it (commit ``e40937d``), the twelve runs took 31.2 s together and ``test=retry`` 8.9 s of them, at a load
-average of about 18 on 15 cores. With the groups of review rows E1 and E3 as well (bench patch of ``310c4e9``), the
-twelve runs took 15.7 s together and ``test=retry`` 4.3 s of them, at a load average of about 6.
+threads under that load. With the stall group of review row B2 and the groups of rows E1 and E3 in the bench, the
+twelve runs took 15.7 s together and ``test=retry`` 4.3 s of them, at a load average of about 6 on 15 cores.
 
 Each class of check was seen to fail on an injected fault in a behavioural model of the adapter used while the RTL
 was written: a flipped data bit, a word without a credit, a missing ``sof``, ``keep`` with a gap, a nonzero pad, a
@@ -465,8 +463,8 @@ Open misses: none in ``make bench-misses`` at commit ``53e80bb``.
   expected``. The LRTY and the resend had been taken by the merge while ``west_tx`` was stalled. Since ``4d94b8a`` a
   resend read waits for ``west_tx_ready``, both pass, and they run in ``test=retry``.
 - Counterexample 20, a stall of ``west_tx`` that begins after a resend read has issued and outlasts the copy's
-  ``REPLAY_TIMEOUT`` (review table, row B2), sends the released copy on the RTL without the ECO. ``test=retry_stall``
-  covers it, as the section on resends behind a stalled ``west_tx`` describes.
+  ``REPLAY_TIMEOUT`` (review table, row B2), sends the released copy when a resend counts as sent once the merge point
+  has taken it. ``test=retry_stall`` covers it, as the section on resends behind a stalled ``west_tx`` describes.
 
 Mutants
 -------
@@ -1258,7 +1256,7 @@ port 0, and the host answers its arrival with LBAD and never acknowledges, so th
 once in ``STORE_ERRORS``. ``west_tx_ready`` falls 4 to 20 cycles after the edge that takes the LBAD and stays low for
 every length until the stall's last edge lies 20 cycles past the copy's timeout, 578 cases in all. A first retry
 with the default timeout measures the LBAD's lag behind the packet, and ``REPLAY_TIMEOUT`` is then set so that the
-copy falls due 24 cycles after the LBAD is taken. That gave 31 on both RTLs.
+copy falls due 24 cycles after the LBAD is taken, which gives 31.
 
 Where the stall's last edge lies 4 or more cycles past the timeout, a ring read of ``STORE_ERRORS`` is timed so that
 the register is sampled at the stall's last edge but one, and the stall ends there. The sampled edge follows from the
@@ -1275,46 +1273,37 @@ are these.
 The model checks the rest as in the other retry runs: the LRTY, the resend's HSN and Delayed bit, no second resend,
 and the port's stream in order. Every counter is compared after the group.
 
-On both RTLs the LRTY leaves 10 cycles after the LBAD is taken. A stall that begins 7 cycles or less after the LBAD
-holds the resend read back, and the copy is released unsent. From 8 to 16 the resend waits in the west packer, and
-from 17 on it has left before the stall.
+The LRTY leaves 10 cycles after the LBAD is taken. A stall that begins 7 cycles or less after the LBAD holds the
+resend read back, and the copy is released unsent. From 8 to 16 the resend waits in the west packer, and from 17 on
+it has left before the stall.
 
-- On the RTL of the release (``rtl/``, unchanged since ``a16ea9e``) with the bench patch of ``0c8b0ca``, the group
-  fails for every start from 8 to 16 once the stall's last edge lies 8 or more cycles past the timeout, 117 cases.
-  The first failing line is ``ERROR cycle 29482: stall from 8 for 25 cycles: hsn 4 resent at cycle 29341 after
-  STORE_ERRORS counted its release at cycle 29337``, and no resend is held past its timeout.
-- With ``eco/b2_resend_left.patch`` applied as well, the group passes, 289 of its cases read at the stall's end, 18
-  resends held past their timeout and 52 copies released before their resend, in 107,520 cycles (2.3 s in
-  Verilator). The simulator printed the same lines on both RTLs.
+- The group passes, 289 of its cases read at the stall's end, 18 resends held past their timeout and 52 copies
+  released before their resend, in 107,520 cycles (2.3 s in Verilator). The simulator prints the same lines.
+- With a resend counted as sent once the merge point has taken it, the group fails for every start from 8 to 16 once
+  the stall's last edge lies 8 or more cycles past the timeout, 117 cases, and no resend is held past its timeout. The
+  first failing line is then ``ERROR cycle 29482: stall from 8 for 25 cycles: hsn 4 resent at cycle 29341 after
+  STORE_ERRORS counted its release at cycle 29337``.
 - The count check failed on a copy of the bench that expected two more (``STORE_ERRORS read 25 at cycle 2887,
   expected 27 or 28``), the held copy's check on a copy that wrote ``REPLAY_TIMEOUT`` 40 cycles above the one it
   assumes (``copy of hsn 0 held at cycle 85062, 18 past its timeout, and not resent after it``), and the check of the
   lengths on a copy whose first guess was 3 cycles off and whose correction had its sign inverted (``a stall from 4
   for 25 cycles was not reached``).
 
-With the bench patch of ``0c8b0ca``, ``test=retry`` on the patched RTL failed in two earlier groups, and so did the
-bench of the release. Both failures came from timing that the RTL patch changes, and the bench patch of ``e77b198``
-mends them without lowering either check.
+Two earlier groups of ``test=retry`` depend on the resend timing, and the bench allows for it without lowering
+either check.
 
-- ``ERROR cycle 72756: retries without the far end: only 4 LBAD on port 0``. The group's random damage gave 4 LBADs
-  on port 0 in its 6,000 cycles, where the check asks for 5. The traffic now goes on until each port has had five,
-  within 30,000 cycles. With the bound set back to 6,000 cycles in a scratch copy, the same line came back.
-- ``ERROR cycle 137467: a bad CRC-5 behind a damaged packet: counter 44 reads 2, expected 1``. Downstream copies left
-  by ``test=retry_no_far_answer`` are replayed about 60,000 cycles later, during ``test=retry_crc16``. The first of
-  them fell inside a counter check, after the adapter's clear of ``REPLAYS`` and before the model's, which came only
-  with the write's response. The model now clears a counter at the edge that the interface note gives for a write,
-  keeps the events counted after it and drops those counted at or before it that it learns of later. With the group's
-  old length, so that the replay fell as before, the counts agreed. With the model's clear moved back to the response,
-  the same line came back.
+- ``test=retry_no_far_answer`` goes on until each port has had five LBADs, within 30,000 cycles, since its random
+  damage can give fewer than five in 6,000 cycles. With the bound at 6,000 cycles it fails with ``ERROR cycle 72756:
+  retries without the far end: only 4 LBAD on port 0``.
+- Downstream copies left by ``test=retry_no_far_answer`` are replayed about 60,000 cycles later, during
+  ``test=retry_crc16``, and one can fall inside a counter check. The model therefore clears a counter at the edge
+  that the interface note gives for a write, keeps the events counted after it and drops those counted at or before
+  it that it learns of later. With the model's clear at the write's response, the group fails with ``ERROR cycle
+  137467: a bad CRC-5 behind a damaged packet: counter 44 reads 2, expected 1``.
 
-With both changes every run of ``make bench`` passed on the patched RTL, in Verilator and in the simulator. The
-simulator printed the same lines apart from the spacing of ``bad CRC-5`` and the cycle count of
-``test=down_partial_words`` (44,120 against 44,207), which differs on the release's bench and RTL as well.
-``test=retry`` printed ``FIGURE stall_cases 578`` and ``FIGURE stall_resent_after_release 0``, and the ECO's
-sign-off configuration holds these figures to at least 578 and to 0. On the RTL of the release the same bench prints
-117 late resends. On a copy of that configuration without the layout's include, the sign-off command's ``design`` and
-``bench`` checks passed, and its ``goals`` check passed both figures. The layout's goals had no figures, since no ECO
-layout was built, and no other check was run.
+The simulator prints the same lines as Verilator apart from the spacing of ``bad CRC-5`` and the cycle count of
+``test=down_partial_words``. ``test=retry`` prints ``FIGURE stall_cases 578`` and ``FIGURE
+stall_resent_after_release 0``, and the block's sign-off configuration holds these figures to at least 578 and to 0.
 
 Not covered by the group: a resend that the merge takes in the cycle its copy is released, which the interface note
 lets go (the copy falls due 13 or more cycles after a resend is offered during a stall), port 1, a second LBAD, a
@@ -1369,38 +1358,38 @@ has arrived. The bench records the words of port 0 on ``west_tx`` and finds the 
 Results of both groups
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We ran both groups alone and within ``test=retry`` on the RTL of ``611dfc5`` with ``eco/b2_resend_left.patch``
-applied, with the bench patch of ``310c4e9``, and on the RTL of the release with the same bench patch. Verilator ran
-every case.
+Both groups run alone and within ``test=retry``, every case in Verilator. The last column gives the RTL rule whose
+absence makes each fail.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - patched RTL
-     - RTL of the release
+     - result
+     - fails when
    * - ``test=retry_two_stalls``
      - passes: 15 retries, the first copy held through the second resend in 6 (3 of them silent), released by the
        LGOOD_n there in 3, in 21,945 cycles
-     - fails in its first case, whose copies are then left over, so each later case stops at its start (62 errors)
+     - the overdue release takes a copy while a resend of its port is on its way. Both copies are then freed at
+       their timeout while the first resend waits, the first case fails with its copies left over, and each later
+       case stops at its start (62 errors).
    * - ``test=retry_lrty_follower``
      - passes: 7 LRTYs in one word with their resend (second packet sent 2 cycles before the LBAD to 4 after it), 16
        alone, in 7,457 cycles
-     - fails in each of the 7 shared words
+     - the packer does not end the run at a resend's last byte. The follower's first 4 bytes then share the word
+       after the LRTY's, and each of the 7 shared words fails.
 
-On the patched RTL the second packet went ahead of the LRTY and was resent when it was sent 3 or more cycles before
-the LBAD, and it reached ``east_rx`` too late to wait behind the hold when sent 5 or more cycles after. The first
-failing lines on the RTL of the release are these.
+The second packet goes ahead of the LRTY and is resent when it is sent 3 or more cycles before the LBAD, and it
+reaches ``east_rx`` too late to wait behind the hold when sent 5 or more cycles after. Without those two rules the
+first failing lines are these.
 
 - ``ERROR cycle 1217: two stalls, silent, read at 0, first stall 0 longer: STORE_ERRORS read 2 at cycle 1087, 64
-  past the timeout of hsn 0, expected 0``. The release frees both copies at their timeout while the first resend
-  waits.
+  past the timeout of hsn 0, expected 0``.
 - ``ERROR cycle 995: follower sent -2 cycles after the LBAD: the word after the LRTY has byte enables ffff, sop 0 and
-  eop 0``. The release's packer does not end the run at the resend's last byte, so the follower's first 4 bytes
-  share that word.
+  eop 0``.
 
-Each check was seen to fail on a scratch copy of the bench of ``310c4e9`` with one wrong expectation, on the patched
-RTL. A message that prints the expected value gives the bench's own value, not the planted one.
+Each check was seen to fail on a scratch copy of the bench with one wrong expectation. A message that prints the
+expected value gives the bench's own value, not the planted one.
 
 .. list-table::
    :header-rows: 1
@@ -1448,6 +1437,7 @@ A copy with the sign of the correction to the second stall's end inverted passed
 at the first attempt and the correction never ran. With the second stall also ended 3 cycles late, the reads missed
 their edges and the run ended at the watchdog (``ERROR cycle 300001: watchdog: the run passed 300000 cycles``) before
 the check of the edges printed its own line.
+
 Within ``test=retry`` the two groups pass as they do alone, and the run prints ``FIGURE two_stalls_cases 15`` and
 ``FIGURE lrty_follower_shared 7``. Its time is given with the other runs' above.
 
@@ -1462,7 +1452,8 @@ Where the interface note leaves a choice, the bench takes the reading below.
 - A ring request arrives with its last byte. It is pending from then until its response.
 - A replay is in ``REPLAYS`` from 4 edges before its first word at ``east_tx``, which is the RTL's measured pipeline
   with credits at hand. The note gives no edge for it.
-- The core's report of a reset that has ended lasts at most five ring cycles, where the note gives about three.
+- The core's report of a reset that has ended is allowed five ring cycles, which covers the note's 4.1 to 4.8 for a
+  4-cycle reset. The longer report of a reset that the ring acknowledges before it ends is not checked.
 - The hold of a port ends when the word holding the host's LAU or LXU is taken.
 - Where the host's LGO_Ux crosses the far end's, the answer to the host may go out ahead of the LPMA that the host's
   LAU makes due, since the note sends the answer as usual and makes the LPMA the port's next link command.
