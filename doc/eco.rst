@@ -2,13 +2,16 @@ Functional ECO
 ==============
 
 A functional change to the frozen release is made on the release's routed database, and the release's own RTL,
-scripts and stages stay as they are. The change comes as patches in ``eco/``. We copy ``rtl/`` and ``tb/`` into
-``build/eco``, apply every ``eco/*.patch`` there in name order with ``patch -p1`` (paths as ``git diff`` writes them
-from the repository's root), and
-synthesize the patched copy with the release's synthesis script. The points whose function differs from the release
-are found by the equivalence checker, and their fan-in cones are copied from the patched netlist into the release's
-final database, which is then legalized, routed again only where it changed, repaired, filled and written out.
-The documents are changed in ``doc/`` when the ECO is released, since they describe the released design.
+scripts and stages stay as they are. The change comes as patches in ``eco/``, in the form that ``git diff`` writes
+from the repository's root. We copy ``rtl/`` and ``tb/`` into ``build/eco``, apply every ``eco/*.patch`` there in name
+order with ``patch -p1``, and synthesize the patched copy with the release's synthesis script. The points whose
+function differs from the release are found by the equivalence checker, and their fan-in cones are copied from the
+patched netlist into the release's final database, which is then legalized, routed again only where it changed,
+repaired, filled and written out. The documents are changed in ``doc/`` when the ECO is released, since they describe
+the released design.
+
+``make signoff`` runs the ECO's stages, its sign-off and the own checks on its layout after those of the release,
+and only while ``eco/`` holds patches.
 
 Targets
 -------
@@ -110,8 +113,29 @@ Layout
 - Each release filler comes back under its own name where no new cell covers it, and the gaps are filled under the
   prefix ``eco_``.
 
+The margins are the settings of the full flow's ECO stage (``ECO_SETUP_FLOOR``, ``ECO_SETUP_AIM`` and
+``ECO_HOLD_FLOOR``). They are in ps, the library's time unit, in which the repair takes them as they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - use
+   * - setup floor
+     - 0 ps
+     - a worse setup slack starts the repair round
+   * - setup aim
+     - 5 ps
+     - the repair's setup margin, above the floor because one round of repair stops short of its aim
+   * - hold floor
+     - 2 ps
+     - starts the round and is the repair's hold margin, against the change from the flow's extraction to sign-off's
+
+A slew or capacitance violation also starts the round. After the outputs and reports are written, the stage fails
+when the changed layout's setup or hold slack is below its floor or a slew or capacitance violation is left.
 ``build/eco/pnr/eco.rpt`` gives the timing before and after each round, the router's violations, the cells added and
-removed, and the run time.
+removed, the run time and the final figures against the floors.
 
 Equivalence
 -----------
@@ -129,62 +153,6 @@ the ECO's. The ``[frozen]`` table starts from the release's ``final.def`` and ke
 release cell, the clock tree, the pins, their order and the outline, and the layers V7 to M9, which hold only the
 power grid. The exceptions are written by the layout into ``build/eco/pnr/frozen.toml``, which the configuration
 includes: the new registers, which join the clock tree, and the release cells that were removed. New cells in gaps
-move no release cell, so they need no entry.
-The configuration therefore reads only after ``make eco-layout``.
+move no release cell, so they need no entry. The configuration therefore reads only after ``make eco-layout``.
 
-Its own goals bound the cells added and removed, and the figures of the bench's stall sweep (``bench_stall_cases``
-and ``bench_stall_resent_after_release``), which only the patched bench reports.
-
-What has been run
------------------
-
-Review row B2
-~~~~~~~~~~~~~
-
-``eco/b2_resend_left.patch`` is release 1.2. In run r017, ``make signoff`` from a clean checkout rebuilt release
-1.1's layout, took the patch through the layout, both proofs and the ECO's sign-off, and ran the own checks on both
-layouts. Of the 313 points that the search listed, 274 differ in function and 39 come from pairing by name. Three
-patched nets on five release pins mended all of them, with 63 cells added and 3 removed, and no release cell moved
-or resized. Both sign-off runs gave SIGNOFF PASS, setup at SS went from +23.4 to +16.1 ps and hold at FF stayed at
-+9.4 ps, and the own checks passed 7 of 7 on each layout, the scan shift simulation included. Run r018 signed the
-same layout off again with the bench groups of review rows E1 and E3 (SIGNOFF PASS, 29 checks with the lock). The
-record "Runs r016 to r018" in ``runs/`` gives the figures, the run times and what was not checked. The record "Run
-r014: the B2 patch as a functional ECO" gives the first run of the patch, which found the cone search's fault.
-
-Stand-in change
-~~~~~~~~~~~~~~~
-
-The flow was first run end to end on a stand-in change kept out of the repository: two registers added in
-``local_retry`` that hold the resend hold for one more cycle of ``stream_hold``. The cones were then cut point by
-point. The release's database was built from commit ``0654e3b`` and the flow was that of commit ``ae0a847``, at 4
-threads.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - after the ECO
-   * - setup, extracted, slow corner
-     - +4.6 ps (release +10.6, -127.9 before the repair round)
-   * - hold
-     - +10.6 ps (release +10.6)
-   * - slew and capacitance violations
-     - 0
-   * - changed points
-     - 2 endpoints, and 2 new registers
-   * - cells added
-     - 156: 90 of the cones, 2 registers, 64 taps, none by the repair
-   * - cells removed
-     - 6
-   * - nets routed again
-     - 233, then 53 in the repair round
-   * - router violations
-     - 0 after each round
-   * - run time
-     - 60 s for the layout script, about 2 minutes for the GDS
-
-The two proofs passed, 35 s each, and the fault case failed as it should. The sign-off command's ``frozen`` and
-``equiv`` checks passed, with 156 cells added, 6 removed, none moved or resized and 270 nets rerouted, and its
-``design`` check passed on the patched copy. The chain walk of ``tests/scan_chains.py`` found both new registers in
-chain 5, now 927 flops, and every other chain as in the release. No other sign-off check, bench run or own check was
-run on the ECO.
+Its own goals bound the cells added and removed, and repeat the bench goals of the release's configuration.
