@@ -22,6 +22,7 @@ module store_errors_count (
   input  logic up_replay_taken,
   input  logic merge_hp_valid,
   input  logic merge_hp_port,
+  input  logic resend_left,
   input  logic [1:0] stream_open,
   input  logic down_capture_write,
   input  logic down_capture_refused,
