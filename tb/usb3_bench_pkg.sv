@@ -63,6 +63,11 @@ package usb3_bench_pkg;
 
   localparam int ADAPTER_CREDITS = 1024;
 
+  // CRC GENERATORS
+  localparam logic [4:0] CRC5_GENERATOR = 5'h05;          // x^5 + x^2 + 1
+  localparam logic [15:0] CRC16_GENERATOR = 16'h100B;     // x^16 + x^12 + x^3 + x + 1
+  localparam logic [31:0] CRC32_GENERATOR = 32'h04C1_1DB7;
+
   // RING STATUS
   localparam byte unsigned STATUS_DONE = 8'h01;
   localparam byte unsigned STATUS_NO_REGISTER = 8'h02;
@@ -161,15 +166,19 @@ package usb3_bench_pkg;
   class packet_builder;
 
     // CRCS
+    // USB 3.2 sends each inverted remainder highest term first, so a field holds the register bit-reversed.
     static function automatic logic [4:0] crc5(logic [10:0] bits);
       logic [4:0] c;
+      logic [4:0] field;
       logic f;
       c = 5'h1F;
       for (int i = 0; i < 11; i++) begin
         f = c[4] ^ bits[i];
-        c = {c[3:0], 1'b0} ^ (f ? 5'h05 : 5'h00);
+        c = {c[3:0], 1'b0} ^ (f ? CRC5_GENERATOR : 5'h00);
       end
-      return ~c;
+      for (int b = 0; b < 5; b++)
+        field[b] = ~c[4 - b];
+      return field;
     endfunction
 
     static logic [15:0] crc16_table[256] = '{default: 0};
@@ -177,16 +186,23 @@ package usb3_bench_pkg;
     static bit tables_ready = 0;
 
     // The byte-wide CRCs keep their register bit-reversed, so that a byte enters whole with bit 0 first. Each table
-    // entry is eight steps of the bit-serial rule on that reversed register.
+    // entry is eight steps of the bit-serial rule on that reversed register, and the register's complement is then
+    // the field itself.
     static function automatic void build_tables();
+      logic [15:0] g16;
+      logic [31:0] g32;
       logic [15:0] r16;
       logic [31:0] r32;
+      for (int b = 0; b < 16; b++)
+        g16[b] = CRC16_GENERATOR[15 - b];
+      for (int b = 0; b < 32; b++)
+        g32[b] = CRC32_GENERATOR[31 - b];
       for (int i = 0; i < 256; i++) begin
         r16 = 16'(i);
         r32 = 32'(i);
         for (int b = 0; b < 8; b++) begin
-          r16 = (r16 >> 1) ^ (r16[0] ? 16'h8408 : 16'h0000);
-          r32 = (r32 >> 1) ^ (r32[0] ? 32'hEDB8_8320 : 32'h0000_0000);
+          r16 = (r16 >> 1) ^ (r16[0] ? g16 : 16'h0000);
+          r32 = (r32 >> 1) ^ (r32[0] ? g32 : 32'h0000_0000);
         end
         crc16_table[i] = r16;
         crc32_table[i] = r32;
@@ -196,28 +212,22 @@ package usb3_bench_pkg;
 
     static function automatic logic [15:0] crc16(const ref octets_t bytes, input int first, int count);
       logic [15:0] r;
-      logic [15:0] c;
       if (!tables_ready)
         build_tables();
       r = 16'hFFFF;
       for (int i = first; i < first + count; i++)
         r = (r >> 8) ^ crc16_table[r[7:0] ^ bytes[i]];
-      for (int b = 0; b < 16; b++)
-        c[b] = r[15 - b];
-      return ~c;
+      return ~r;
     endfunction
 
     static function automatic logic [31:0] crc32(const ref octets_t bytes, input int first, int count);
       logic [31:0] r;
-      logic [31:0] c;
       if (!tables_ready)
         build_tables();
       r = 32'hFFFF_FFFF;
       for (int i = first; i < first + count; i++)
         r = (r >> 8) ^ crc32_table[r[7:0] ^ bytes[i]];
-      for (int b = 0; b < 32; b++)
-        c[b] = r[31 - b];
-      return ~c;
+      return ~r;
     endfunction
 
     static function automatic logic [7:0] hec(logic [7:0] b0, logic [7:0] b1, logic [7:0] b2);
