@@ -75,6 +75,11 @@ module transport_switch (
   bit credit_error_reported = 0;
   longint sink_rise_edges = 0;
 
+  // EAST_TX LOG
+  bit logging = 0;                      // keep every tunneled packet taken from east_tx
+  octets_t logged[$];
+  longint logged_at[$];
+
   // RATES
   longint tx_bytes = 0;
   longint tx_words = 0;
@@ -163,6 +168,11 @@ module transport_switch (
     queue_group_end[port].insert(at, 1);
     queue_last[port].insert(at, 1);
     queue_resend[port].insert(at, resend);
+  endfunction
+
+  function automatic void log_clear();
+    logged.delete();
+    logged_at.delete();
   endfunction
 
   // A header packet sent with a bad CRC-16 is resent in its good form.
@@ -333,6 +343,10 @@ module transport_switch (
                                   packet_builder::describe_tunneled(packet), packet[i]));
             break;
           end
+        if (logging) begin
+          logged.push_back(packet);
+          logged_at.push_back(cycle);
+        end
         seen = adapter_model::east_packet(packet, packet_first, cycle);
         if (seen == SEEN_MATCH || seen == SEEN_REPLAY)
           far_end(packet, seen == SEEN_REPLAY);

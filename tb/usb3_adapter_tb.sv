@@ -1968,11 +1968,13 @@ module usb3_adapter_tb;
     clear_counter(REG_STORE_ERRORS);
   endtask
 
-  // +phase=NAME runs one group of this test alone.
-  task automatic test_errors();
+  // +phase=NAME runs one group of this test alone, and so does a run named after the group.
+  task automatic test_errors(string only = "");
     string phase;
     if (!$value$plusargs("phase=%s", phase))
       phase = "all";
+    if (only != "")
+      phase = only;
     acknowledge_all(1);
     u_switch.answer_lgo = 1;
     cycles(20);
@@ -2034,6 +2036,196 @@ module usb3_adapter_tb;
       $display("cycle %0d: slots after the pointer wraps", cycle);
       slot_after_wrap();
     end
+    if (phase == "all" || phase == "crc_values") begin
+      $display("cycle %0d: USB 3.2 CRC values", cycle);
+      test_crc_values();
+    end
+  endtask
+
+  // TYPED PACKETS AT THE PORTS
+  // These groups compare the ports with bytes typed in here rather than with the bench's own CRC functions. Each
+  // starts from a core reset, so that HSN 0 is next in both directions wherever the group runs.
+  task automatic fresh_core();
+    drain();
+    core_reset(6);
+    traffic.restart_sequences();
+    wait (!quiet);
+    cycles(16);
+    wait_ring_ready(3);
+    u_west.log_clear();
+    u_switch.log_clear();
+  endtask
+
+  function automatic logic [127:0] word_of(octets_t bytes);
+    logic [127:0] word;
+    word = '0;
+    foreach (bytes[i])
+      word[8*i +: 8] = bytes[i];
+    return word;
+  endfunction
+
+  function automatic longint west_seen(bit port, octets_t bytes);
+    for (int i = 0; i < u_west.logged[port].size(); i++)
+      if (u_west.logged[port][i] == bytes)
+        return u_west.logged_at[port][i];
+    return -1;
+  endfunction
+
+  function automatic longint east_seen(octets_t bytes);
+    foreach (u_switch.logged[i])
+      if (u_switch.logged[i] == bytes)
+        return u_switch.logged_at[i];
+    return -1;
+  endfunction
+
+  task automatic wait_west(bit port, octets_t bytes, int limit, string what, output longint seen);
+    longint start;
+    start = cycle;
+    seen = west_seen(port, bytes);
+    while (seen < 0 && cycle - start < limit) begin
+      @(negedge clk);
+      seen = west_seen(port, bytes);
+    end
+    if (seen < 0)
+      bench_error($sformatf("%s: west_tx port %0d did not carry %s within %0d cycles", what, port,
+                            packet_builder::hex_text(bytes, 40), limit));
+  endtask
+
+  task automatic wait_east(octets_t bytes, int limit, string what, output longint seen);
+    longint start;
+    start = cycle;
+    seen = east_seen(bytes);
+    while (seen < 0 && cycle - start < limit) begin
+      @(negedge clk);
+      seen = east_seen(bytes);
+    end
+    if (seen < 0)
+      bench_error($sformatf("%s: east_tx did not carry %s within %0d cycles", what, packet_builder::hex_text(bytes, 40),
+                            limit));
+  endtask
+
+  // USB 3.2 CRC VALUES
+  task automatic crc_helpers_typed();
+    logic [10:0] bodies[$];
+    logic [15:0] words[$];
+    octets_t counting;
+    octets_t digits;
+    bodies = {lgood(0), LRTY, lgo(1), LAU, LXU, LUP};
+    words = {16'h1000, 16'h3900, 16'hBA01, 16'hF280, 16'h6B00, 16'hB400};
+    foreach (bodies[i])
+      if (packet_builder::link_word(bodies[i]) != words[i])
+        bench_error($sformatf("the bench makes link command word %04h for body %03h, USB 3.2 gives %04h",
+                              packet_builder::link_word(bodies[i]), bodies[i], words[i]));
+    counting = {8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B};
+    if (packet_builder::crc16(counting, 0, 12) != 16'hC8E0)
+      bench_error($sformatf("the bench gives CRC-16 field %04h for header bytes 00 to 0B, USB 3.2 gives C8E0",
+                            packet_builder::crc16(counting, 0, 12)));
+    digits = {8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    if (packet_builder::crc32(digits, 0, 9) != 32'hCBF4_3926)
+      bench_error($sformatf("the bench gives CRC-32 field %08h for 123456789, USB 3.2 gives CBF43926",
+                            packet_builder::crc32(digits, 0, 9)));
+  endtask
+
+  task automatic test_crc_values();
+    octets_t lgo_u1;
+    octets_t lxu;
+    octets_t lup;
+    octets_t lgood_0;
+    octets_t lgood_1;
+    octets_t lgood_2;
+    octets_t header;
+    octets_t header_next;
+    octets_t dph_down;
+    octets_t dph_up;
+    octets_t dpp;
+    octets_t burst;
+    longint taken;
+    longint seen;
+    crc_helpers_typed();
+    fresh_core();
+    acknowledge_all(0);
+    u_west.logging = 1;
+    u_switch.logging = 1;
+    lgo_u1 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h01, 8'hBA, 8'h01, 8'hBA};
+    lxu = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'h6B, 8'h00, 8'h6B};
+    lup = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'hB4, 8'h00, 8'hB4};
+    lgood_0 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'h10, 8'h00, 8'h10};
+    lgood_1 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h01, 8'hE8, 8'h01, 8'hE8};
+    lgood_2 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h02, 8'hA8, 8'h02, 8'hA8};
+    header = {8'hFB, 8'hFB, 8'hFB, 8'hF7, 8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09,
+              8'h0A, 8'h0B, 8'hE0, 8'hC8, 8'h00, 8'h10};
+    header_next = {8'hFB, 8'hFB, 8'hFB, 8'hF7, 8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09,
+                   8'h0A, 8'h0B, 8'hE0, 8'hC8, 8'h01, 8'hE8};
+    dph_down = {8'hFB, 8'hFB, 8'hFB, 8'hF7, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h09, 8'h00, 8'h00, 8'h00,
+                8'h00, 8'h00, 8'h49, 8'h8F, 8'h01, 8'hE8};
+    dph_up = {8'hFB, 8'hFB, 8'hFB, 8'hF7, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h09, 8'h00, 8'h00, 8'h00,
+              8'h00, 8'h00, 8'h49, 8'h8F, 8'h02, 8'hA8};
+    dpp = {8'h5C, 8'h5C, 8'h5C, 8'hF7, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39, 8'h26,
+           8'h39, 8'hF4, 8'hCB, 8'hFD, 8'hFD, 8'hFD, 8'hF7};
+
+    // LGO_U1 answered with LXU
+    u_west.send(1, lgo_u1);
+    while (u_west.queued() > 0)
+      @(negedge clk);
+    taken = adapter_model::burst_first_take[u_west.next_burst_id - 1];
+    wait_west(1, lxu, ANSWER_CYCLES + 20, "USB 3.2 LGO_U1", seen);
+    if (seen >= 0 && seen - taken > ANSWER_CYCLES)
+      bench_error($sformatf("USB 3.2 LGO_U1: LXU on west_tx %0d cycles after the LGO_U1 was taken", seen - taken));
+    wait_east({8'h09, 8'h10, 8'h04, 8'hE1, 8'h01, 8'hBA, 8'h01, 8'hBA}, 100, "USB 3.2 LGO_U1", seen);
+    drain();
+    ring_expect(REG_DOWN_CRC5, 0, "USB 3.2 LGO_U1");
+
+    // keepalives
+    wait_west(0, lup, adapter_model::keepalive + 300, "keepalive", seen);
+    wait_west(1, lup, adapter_model::keepalive + 300, "keepalive", seen);
+
+    // header packet from west, copied and replayed once
+    configure(REG_REPLAY, 3 << 24 | 300);
+    u_west.send(0, header);
+    wait_east({8'h08, 8'h20, 8'h10, 8'hCE, 8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09,
+               8'h0A, 8'h0B, 8'hE0, 8'hC8, 8'h00, 8'h10}, 100, "USB 3.2 header packet from west", seen);
+    wait_east({8'h08, 8'h20, 8'h10, 8'hCE, 8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09,
+               8'h0A, 8'h0B, 8'hE0, 8'hC8, 8'h00, 8'h42}, 300 + REPLAY_SLACK, "replay of its copy", seen);
+    u_switch.send(0, lgood_0);
+    drain();
+    ring_expect(REG_DOWN_CRC16, 0, "USB 3.2 header packet from west");
+    ring_expect(REG_DOWN_CRC5, 0, "USB 3.2 header packet from west");
+    configure(REG_REPLAY, REPLAY_RESET);
+
+    // the same from east, then HSN 1, each released by the host's LGOOD_n
+    u_switch.send(0, header);
+    u_switch.send(0, header_next);
+    wait_west(0, header, 200, "USB 3.2 header packet from east", seen);
+    wait_west(0, header_next, 200, "USB 3.2 header packet from east with HSN 1", seen);
+    drain();
+    u_west.send(0, lgood_0);
+    u_west.send(0, lgood_1);
+    drain();
+    ring_expect(REG_UP_CRC16, 0, "USB 3.2 header packets from east");
+    ring_expect(REG_UP_CRC5, 0, "USB 3.2 header packets from east");
+    ring_expect(REG_UP_DROPPED, 0, "USB 3.2 header packets from east");
+
+    // 123456789 each way
+    burst = dph_down;
+    append(burst, dpp);
+    u_west.send(0, burst);
+    wait_east({8'h08, 8'h70, 8'h0D, 8'h6D, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39, 8'h26,
+               8'h39, 8'hF4, 8'hCB, 8'h00, 8'h00, 8'h00}, 100, "USB 3.2 DPP from west", seen);
+    u_switch.send(0, lgood_1);
+    burst = dph_up;
+    append(burst, dpp);
+    u_switch.send(0, burst);
+    wait_west(0, dpp, 200, "USB 3.2 DPP from east", seen);
+    u_west.send(0, lgood_2);
+    drain();
+    ring_expect(REG_DOWN_CRC32, 0, "USB 3.2 DPP from west");
+    ring_expect(REG_UP_CRC32, 0, "USB 3.2 DPP from east");
+    ring_expect(REG_REPLAYS, 1, "USB 3.2 CRC values");
+    ring_expect(REG_STORE_ERRORS, 0, "USB 3.2 CRC values");
+    check_counters("USB 3.2 CRC values", 1);
+    u_west.logging = 0;
+    u_switch.logging = 0;
+    acknowledge_all(1);
   endtask
 
   // LOCAL RETRY TOWARD THE HOST
@@ -2960,15 +3152,17 @@ module usb3_adapter_tb;
       seed = 1;
     seed_random(seed);
     traffic = new;
-    // test=retry runs every retry group in turn, which takes longer than the default allows
+    // test=retry and test=errors run all their groups in turn, which takes longer than the default allows
     if (test_name == "retry")
       cycle_limit = 450000;
+    if (test_name == "errors")
+      cycle_limit = 400000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     adapter_model::trace = $test$plusargs("trace");
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
     if (!retry_run && !(test_name inside {"workload", "single_packets", "bulk_replay", "alternating_ports", "low_power",
                             "local_answers", "tx_backpressure", "core_reset", "ring_vs_reset", "errors", "registers",
-                            "ring_reset", "down_partial_words"})) begin
+                            "ring_reset", "down_partial_words", "crc_values"})) begin
       bench_error($sformatf("unknown test %s", test_name));
       done = 1;
     end
@@ -3069,6 +3263,14 @@ module usb3_adapter_tb;
     wait (started);
     if (test_name == "errors") begin
       test_errors();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name inside {"crc_values"}) begin
+      test_errors(test_name);
       done = 1;
     end
   end

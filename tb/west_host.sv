@@ -102,6 +102,11 @@ module west_host (
   longint lbads_sent[2] = '{default: 0};
   longint lrtys_seen[2] = '{default: 0};
 
+  // PACKET LOG
+  bit logging = 0;                      // keep every packet taken from west_tx
+  octets_t logged[2][$];
+  longint logged_at[2][$];
+
   // RATES
   longint rx_bytes = 0;
   longint tx_bytes = 0;
@@ -178,6 +183,13 @@ module west_host (
     in_run = 0;
     stalled = 0;
     first_take_after_reset = -1;
+  endfunction
+
+  function automatic void log_clear();
+    for (int p = 0; p < 2; p++) begin
+      logged[p].delete();
+      logged_at[p].delete();
+    end
   endfunction
 
   function automatic void restart(longint now);
@@ -373,6 +385,10 @@ module west_host (
         stream[port] = {};
       else
         stream[port] = stream[port][need:$];
+      if (logging) begin
+        logged[port].push_back(packet);
+        logged_at[port].push_back(cycle);
+      end
       seen = adapter_model::west_packet(port, packet, cycle);
       // A resent DPH goes without its DPP.
       if (kind != KIND_LC)
