@@ -2040,6 +2040,10 @@ module usb3_adapter_tb;
       $display("cycle %0d: USB 3.2 CRC values", cycle);
       test_crc_values();
     end
+    if (phase == "all" || phase == "cut_link_command") begin
+      $display("cycle %0d: link commands cut by a new burst", cycle);
+      test_cut_link_command();
+    end
   endtask
 
   // TYPED PACKETS AT THE PORTS
@@ -2226,6 +2230,69 @@ module usb3_adapter_tb;
     u_west.logging = 0;
     u_switch.logging = 0;
     acknowledge_all(1);
+  endtask
+
+  // LINK COMMAND CUT BY A NEW BURST
+  // A burst of three words without eop ends cut bytes into an LCRD_D, behind a DPH and its DPP, and a one-word burst
+  // with an LCRD_C follows at once. Cut 3 leaves the LCSTART incomplete, which sends nothing. From cut 4 on, the link
+  // command goes east between the chunk and the LCRD_C with zero bytes in place of those missing. A burst that ends
+  // with eop at the same byte gives the same.
+  task automatic cut_link_case(int cut, bit eop);
+    octets_t command;
+    octets_t digits;
+    octets_t burst;
+    octets_t lcrd_c;
+    octets_t tunneled_lcrd;
+    octets_t expected;
+    string what;
+    int length;
+    what = $sformatf("link command cut %0d bytes in by %s", cut, eop ? "eop" : "a new burst");
+    command = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h83, 8'hE0, 8'h83, 8'hE0};
+    digits = {8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39, 8'h41, 8'h42, 8'h43, 8'h44};
+    case (cut)
+      4: expected = {8'h08, 8'h10, 8'h04, 8'hEA, 8'h00, 8'h00, 8'h00, 8'h00};
+      5: expected = {8'h08, 8'h10, 8'h04, 8'hEA, 8'h83, 8'h00, 8'h00, 8'h00};
+      6: expected = {8'h08, 8'h10, 8'h04, 8'hEA, 8'h83, 8'hE0, 8'h00, 8'h00};
+      7: expected = {8'h08, 8'h10, 8'h04, 8'hEA, 8'h83, 8'hE0, 8'h83, 8'h00};
+      default: expected = {};
+    endcase
+    length = 16 - cut;
+    u_switch.log_clear();
+    burst = traffic.header_packet(0, 1, TYPE_DPH, length);
+    append(burst, packet_builder::dpp_packet(packet_builder::slice(digits, 0, length)));
+    append(burst, packet_builder::slice(command, 0, cut));
+    if (eop)
+      u_west.send(0, burst);
+    else
+      u_west.send_unframed(0, burst, 1, 0);
+    lcrd_c = packet_builder::link_command(lcrd(2));
+    u_west.send(0, lcrd_c);
+    tunneled_lcrd = {8'h08, 8'h10, 8'h04, 8'hEA, packet_builder::slice(lcrd_c, 4, 4)};
+    drain();
+
+    if (u_switch.logged.size() != (expected.size() > 0 ? 4 : 3))
+      bench_error($sformatf("%s: east_tx carried %0d packets, expected %0d", what, u_switch.logged.size(),
+                            expected.size() > 0 ? 4 : 3));
+    else if (expected.size() > 0 && u_switch.logged[2] != expected)
+      bench_error($sformatf("%s: east_tx carried %s after the chunk, expected %s", what,
+                            packet_builder::hex_text(u_switch.logged[2]), packet_builder::hex_text(expected)));
+    else if (u_switch.logged[u_switch.logged.size() - 1] != tunneled_lcrd)
+      bench_error($sformatf("%s: east_tx ended with %s, expected the LCRD_C", what,
+                            packet_builder::hex_text(u_switch.logged[u_switch.logged.size() - 1])));
+    ring_expect(REG_DOWN_FRAMING, 1, what);
+    clear_counter(REG_DOWN_FRAMING);
+  endtask
+
+  task automatic test_cut_link_command();
+    fresh_core();
+    u_switch.logging = 1;
+    for (int cut = 3; cut <= 7; cut++) begin
+      cut_link_case(cut, 0);
+      cut_link_case(cut, 1);
+    end
+    ring_expect(REG_DOWN_CRC5, 0, "link commands cut by a new burst or eop");
+    check_counters("link commands cut by a new burst or eop");
+    u_switch.logging = 0;
   endtask
 
   // LOCAL RETRY TOWARD THE HOST
@@ -3162,7 +3229,7 @@ module usb3_adapter_tb;
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
     if (!retry_run && !(test_name inside {"workload", "single_packets", "bulk_replay", "alternating_ports", "low_power",
                             "local_answers", "tx_backpressure", "core_reset", "ring_vs_reset", "errors", "registers",
-                            "ring_reset", "down_partial_words", "crc_values"})) begin
+                            "ring_reset", "down_partial_words", "crc_values", "cut_link_command"})) begin
       bench_error($sformatf("unknown test %s", test_name));
       done = 1;
     end
@@ -3269,7 +3336,7 @@ module usb3_adapter_tb;
 
   initial begin
     wait (started);
-    if (test_name inside {"crc_values"}) begin
+    if (test_name inside {"crc_values", "cut_link_command"}) begin
       test_errors(test_name);
       done = 1;
     end
