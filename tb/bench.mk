@@ -16,7 +16,8 @@ BENCH_RUNS := test=workload test=single_packets test=bulk_replay test=low_power 
 BENCH_EXTRA := test=alternating_ports test=ring_reset,seed=4 test=retry_streams test=retry_interleave \
                test=retry_full_list test=retry_after_reset test=retry_no_far_answer test=retry_crc16 \
                test=retry_latency test=retry_crossed test=retry_cases test=retry_overdue test=retry_stall \
-               test=retry_two_stalls test=retry_lrty_follower test=crc_values test=cut_link_command
+               test=retry_two_stalls test=retry_lrty_follower test=crc_values test=cut_link_command \
+               test=short_keep_header
 # Open misses, which fail on the RTL today and stay out of sign-off's runs
 BENCH_MISSES :=
 BENCH_PERIOD_NS := 0.8

@@ -65,6 +65,16 @@ module transport_switch (
   longint rise_edges = 0;
   bit credit_gap_reported = 0;
 
+  // RAW WORDS
+  // Words given lane by lane, sent once no tunneled packet is queued. They may end keep inside a packet, and the
+  // adapter must then take the lanes outside keep as zero bytes, so the packets go to the model in that form.
+  logic [127:0] raw_data[$];
+  logic [3:0] raw_keep[$];
+  logic [3:0] raw_sof[$];
+  octets_t raw_packet;
+  int raw_left = 0;                     // lanes that the open packet still owes
+  longint raw_first = 0;
+
   // SINK STATE
   int owed = 0;
   longint granted = 0;
@@ -170,6 +180,12 @@ module transport_switch (
     queue_resend[port].insert(at, resend);
   endfunction
 
+  function automatic void send_word(logic [127:0] data, logic [3:0] keep, logic [3:0] sof);
+    raw_data.push_back(data);
+    raw_keep.push_back(keep);
+    raw_sof.push_back(sof);
+  endfunction
+
   function automatic void log_clear();
     logged.delete();
     logged_at.delete();
@@ -188,7 +204,7 @@ module transport_switch (
   function automatic int queued(int port = -1);
     if (port >= 0)
       return queue_bytes[port].size();
-    return queue_bytes[0].size() + queue_bytes[1].size() + lanes.size() + inbox_due.size();
+    return queue_bytes[0].size() + queue_bytes[1].size() + lanes.size() + inbox_due.size() + raw_data.size();
   endfunction
 
   function automatic void flush();
@@ -213,6 +229,10 @@ module transport_switch (
     lane_end.delete();
     started.delete();
     started_first.delete();
+    raw_data.delete();
+    raw_keep.delete();
+    raw_sof.delete();
+    raw_left = 0;
     in_group = 0;
     lanes_left = 0;
     packet = {};
@@ -459,6 +479,36 @@ module transport_switch (
     end
   endfunction
 
+  // The packets that a raw word closes go to the model, with the word taken at the next edge.
+  function automatic void raw_lanes(logic [127:0] data, logic [3:0] keep, logic [3:0] sof);
+    int count;
+    count = 0;
+    while (count < 4 && keep[count])
+      count++;
+    if (keep != 4'((5'h1 << count) - 1))
+      bench_error($sformatf("a raw east_rx word was given keep %b, not contiguous from lane 0", keep));
+    for (int j = 0; j < 4; j++) begin
+      if (raw_left == 0 && j >= count)
+        break;
+      if (raw_left == 0) begin
+        if (!sof[j])
+          bench_error($sformatf("a raw east_rx word starts a packet in lane %0d without sof", j));
+        raw_packet = {data[32*j +: 8], data[32*j+8 +: 8], data[32*j+16 +: 8], data[32*j+24 +: 8]};
+        raw_first = cycle + 1;
+        raw_left = packet_builder::tunnel_lanes(raw_packet) - 1;
+      end
+      else begin
+        if (sof[j])
+          bench_error($sformatf("a raw east_rx word has sof in lane %0d inside a packet", j));
+        for (int i = 0; i < 4; i++)
+          raw_packet.push_back(j < count ? data[32*j+8*i +: 8] : 8'h00);
+        raw_left--;
+      end
+      if (raw_left == 0)
+        adapter_model::up_packet(raw_packet, raw_first, cycle + 1);
+    end
+  endfunction
+
   task automatic source_step();
     int count;
     int flags_inside;
@@ -512,7 +562,19 @@ module transport_switch (
         rx_sof <= 4'b0101;
         rx_bytes += 16;
       end
-      else if (lanes.size() > 0 && credits > 0 && !(gap_percent > 0 && chance(gap_percent))) begin
+      else if (raw_data.size() > 0 && (lanes.size() == 0 || raw_left > 0) && credits > 0) begin
+        credits--;
+        data = raw_data.pop_front();
+        keep = raw_keep.pop_front();
+        sof = raw_sof.pop_front();
+        raw_lanes(data, keep, sof);
+        rx_valid <= 1'b1;
+        rx_data <= data;
+        rx_keep <= keep;
+        rx_sof <= sof;
+        rx_bytes += 4 * $countones(keep);
+      end
+      else if (lanes.size() > 0 && raw_left == 0 && credits > 0 && !(gap_percent > 0 && chance(gap_percent))) begin
         credits--;
         count = lanes.size() > 4 ? 4 : lanes.size();
         data = {random32(), random32(), random32(), random32()};

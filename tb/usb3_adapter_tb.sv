@@ -2044,6 +2044,10 @@ module usb3_adapter_tb;
       $display("cycle %0d: link commands cut by a new burst", cycle);
       test_cut_link_command();
     end
+    if (phase == "all" || phase == "short_keep_header") begin
+      $display("cycle %0d: header packets whose keep ends inside them", cycle);
+      test_short_keep_header();
+    end
   endtask
 
   // TYPED PACKETS AT THE PORTS
@@ -2293,6 +2297,88 @@ module usb3_adapter_tb;
     ring_expect(REG_DOWN_CRC5, 0, "link commands cut by a new burst or eop");
     check_counters("link commands cut by a new burst or eop");
     u_switch.logging = 0;
+  endtask
+
+  // HEADER PACKET WHOSE KEEP ENDS INSIDE IT
+  // Word A holds the tunneled header and header bytes 0 to 3 with keep 0011, and nonzero bytes in lanes 2 and 3.
+  // Word B holds the CRC-16 and link control word (HSN 0), then a tunneled LCRD, with keep 0111. The adapter must
+  // take lanes 2 and 3 of word A as zero bytes. With a CRC-16 right for those zeros the packet is good, is copied and
+  // moves the receive filter on. With the CRC-16 of the bytes in the lanes instead, it is counted and not copied.
+  // The host's LBAD shows the copy, since the LRTY is followed by its resend or by nothing.
+  task automatic short_keep_case(bit true_bytes);
+    octets_t forwarded_header;
+    octets_t lane_header;
+    octets_t word_a;
+    octets_t word_b;
+    octets_t forwarded;
+    octets_t next;
+    octets_t link;
+    octets_t resend;
+    logic [15:0] crc;
+    logic [15:0] control;
+    longint seen;
+    int logged;
+    string what;
+    what = true_bytes ? "keep ending inside a header packet, CRC-16 of the unkept bytes"
+                      : "keep ending inside a header packet, CRC-16 of zero bytes";
+    fresh_core();
+    acknowledge_all(0);
+    u_west.logging = 1;
+    forwarded_header = {8'h00, 8'h01, 8'h02, 8'h03, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    lane_header = {8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B};
+    if (true_bytes)
+      crc = packet_builder::crc16(lane_header, 0, 12);
+    else
+      crc = packet_builder::crc16(forwarded_header, 0, 12);
+    control = packet_builder::link_word(11'h000);
+    link = traffic.tunneled_link(adapter_model::hopid(0), lcrd(0));
+    word_a = {8'h08, 8'h20, 8'h10, 8'hCE, lane_header};
+    word_b = {crc[7:0], crc[15:8], control[7:0], control[15:8], link, 8'hA5, 8'hA5, 8'hA5, 8'hA5};
+    u_switch.send_word(word_of(word_a), 4'b0011, 4'b0001);
+    u_switch.send_word(word_of(word_b), 4'b0111, 4'b0010);
+    forwarded = {8'hFB, 8'hFB, 8'hFB, 8'hF7, forwarded_header, crc[7:0], crc[15:8], control[7:0], control[15:8]};
+    wait_west(0, forwarded, 200, what, seen);
+    drain();
+    ring_expect(REG_UP_CRC16, true_bytes ? 1 : 0, what);
+
+    logged = u_west.logged[0].size();
+    u_west.send(0, packet_builder::link_command(LBAD));
+    drain();
+    cycles(50);
+    for (int i = logged; i < u_west.logged[0].size(); i++) begin
+      resend = u_west.logged[0][i];
+      if (packet_builder::packet_kind(resend, 0) == KIND_HP
+          && (true_bytes || resend != packet_builder::delayed(forwarded)))
+        bench_error($sformatf("%s: the host's LBAD brought the resend %s", what,
+                              packet_builder::hex_text(resend, 40)));
+    end
+    if (!true_bytes && west_seen(0, packet_builder::delayed(forwarded)) < 0)
+      bench_error($sformatf("%s: the host's LBAD brought no resend of the forwarded packet", what));
+    if (!true_bytes) begin
+      u_west.send(0, packet_builder::link_command(lgood(0)));
+      drain();
+    end
+
+    // HSN 1 passes the receive filter only where the packet moved it on
+    next = packet_builder::hp_packet(forwarded_header, 1, 8'h00);
+    u_switch.send(0, next);
+    drain();
+    if (!true_bytes && west_seen(0, next) < 0)
+      bench_error($sformatf("%s: the header packet with HSN 1 did not reach west_tx", what));
+    if (!true_bytes) begin
+      u_west.send(0, packet_builder::link_command(lgood(1)));
+      drain();
+    end
+    ring_expect(REG_UP_DROPPED, true_bytes ? 1 : 0, what);
+    ring_expect(REG_STORE_ERRORS, 0, what);
+    check_counters(what, 1);
+    u_west.logging = 0;
+    acknowledge_all(1);
+  endtask
+
+  task automatic test_short_keep_header();
+    short_keep_case(0);
+    short_keep_case(1);
   endtask
 
   // LOCAL RETRY TOWARD THE HOST
@@ -3229,7 +3315,8 @@ module usb3_adapter_tb;
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
     if (!retry_run && !(test_name inside {"workload", "single_packets", "bulk_replay", "alternating_ports", "low_power",
                             "local_answers", "tx_backpressure", "core_reset", "ring_vs_reset", "errors", "registers",
-                            "ring_reset", "down_partial_words", "crc_values", "cut_link_command"})) begin
+                            "ring_reset", "down_partial_words", "crc_values", "cut_link_command",
+                            "short_keep_header"})) begin
       bench_error($sformatf("unknown test %s", test_name));
       done = 1;
     end
@@ -3336,7 +3423,7 @@ module usb3_adapter_tb;
 
   initial begin
     wait (started);
-    if (test_name inside {"crc_values", "cut_link_command"}) begin
+    if (test_name inside {"crc_values", "cut_link_command", "short_keep_header"}) begin
       test_errors(test_name);
       done = 1;
     end
