@@ -2118,8 +2118,8 @@ module usb3_adapter_tb;
     logic [15:0] words[$];
     octets_t counting;
     octets_t digits;
-    bodies = {lgood(0), LRTY, lgo(1), LAU, LXU, LUP};
-    words = {16'h1000, 16'h3900, 16'hBA01, 16'hF280, 16'h6B00, 16'hB400};
+    bodies = {lgood(0), LRTY, lgo(1), LAU, LXU, LUP, LPMA, LBAD};
+    words = {16'h1000, 16'h3900, 16'hBA01, 16'hF280, 16'h6B00, 16'hB400, 16'hDB80, 16'h8980};
     foreach (bodies[i])
       if (packet_builder::link_word(bodies[i]) != words[i])
         bench_error($sformatf("the bench makes link command word %04h for body %03h, USB 3.2 gives %04h",
@@ -2138,6 +2138,9 @@ module usb3_adapter_tb;
     octets_t lgo_u1;
     octets_t lxu;
     octets_t lup;
+    octets_t lau;
+    octets_t lpma;
+    octets_t lrty;
     octets_t lgood_0;
     octets_t lgood_1;
     octets_t lgood_2;
@@ -2157,6 +2160,9 @@ module usb3_adapter_tb;
     lgo_u1 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h01, 8'hBA, 8'h01, 8'hBA};
     lxu = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'h6B, 8'h00, 8'h6B};
     lup = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'hB4, 8'h00, 8'hB4};
+    lau = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h80, 8'hF2, 8'h80, 8'hF2};
+    lpma = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h80, 8'hDB, 8'h80, 8'hDB};
+    lrty = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'h39, 8'h00, 8'h39};
     lgood_0 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'h10, 8'h00, 8'h10};
     lgood_1 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h01, 8'hE8, 8'h01, 8'hE8};
     lgood_2 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h02, 8'hA8, 8'h02, 8'hA8};
@@ -2182,6 +2188,21 @@ module usb3_adapter_tb;
     wait_east({8'h09, 8'h10, 8'h04, 8'hE1, 8'h01, 8'hBA, 8'h01, 8'hBA}, 100, "USB 3.2 LGO_U1", seen);
     drain();
     ring_expect(REG_DOWN_CRC5, 0, "USB 3.2 LGO_U1");
+
+    // LGO_U1 answered with LAU where the policy accepts U1
+    configure(REG_LP_POLICY, 32'h0000_0010);
+    u_west.send(1, lgo_u1);
+    wait_west(1, lau, ANSWER_CYCLES + 20, "USB 3.2 LGO_U1 accepted", seen);
+    drain();
+    configure(REG_LP_POLICY, 0);
+
+    // LGO_U1 from east, which the host accepts, so that the adapter sends LPMA
+    u_west.answer_lgo = 1;
+    u_switch.send(0, lgo_u1);
+    wait_west(0, lgo_u1, 100, "USB 3.2 LGO_U1 from east", seen);
+    wait_west(0, lpma, 200, "LPMA after the host's LAU", seen);
+    drain();
+    u_west.answer_lgo = 2;
 
     // keepalives
     wait_west(0, lup, adapter_model::keepalive + 300, "keepalive", seen);
@@ -2225,6 +2246,11 @@ module usb3_adapter_tb;
     u_switch.send(0, burst);
     wait_west(0, dpp, 200, "USB 3.2 DPP from east", seen);
     u_west.send(0, lgood_2);
+    drain();
+
+    // LRTY alone, with every copy released
+    u_west.send(0, packet_builder::link_command(LBAD));
+    wait_west(0, lrty, 200, "LRTY for the host's LBAD", seen);
     drain();
     ring_expect(REG_DOWN_CRC32, 0, "USB 3.2 DPP from west");
     ring_expect(REG_UP_CRC32, 0, "USB 3.2 DPP from east");
