@@ -2157,6 +2157,8 @@ module usb3_adapter_tb;
     acknowledge_all(0);
     u_west.logging = 1;
     u_switch.logging = 1;
+    // The far end leaves the forwarded LGO_U1 unanswered, so that any LAU or LXU on west_tx is the adapter's own.
+    u_switch.answer_lgo = 0;
     lgo_u1 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h01, 8'hBA, 8'h01, 8'hBA};
     lxu = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'h6B, 8'h00, 8'h6B};
     lup = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'hB4, 8'h00, 8'hB4};
@@ -2259,6 +2261,7 @@ module usb3_adapter_tb;
     check_counters("USB 3.2 CRC values", 1);
     u_west.logging = 0;
     u_switch.logging = 0;
+    u_switch.answer_lgo = 1;
     acknowledge_all(1);
   endtask
 
