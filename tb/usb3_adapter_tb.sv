@@ -1968,11 +1968,13 @@ module usb3_adapter_tb;
     clear_counter(REG_STORE_ERRORS);
   endtask
 
-  // +phase=NAME runs one group of this test alone.
-  task automatic test_errors();
+  // +phase=NAME runs one group of this test alone, and so does a run named after the group.
+  task automatic test_errors(string only = "");
     string phase;
     if (!$value$plusargs("phase=%s", phase))
       phase = "all";
+    if (only != "")
+      phase = only;
     acknowledge_all(1);
     u_switch.answer_lgo = 1;
     cycles(20);
@@ -2034,6 +2036,378 @@ module usb3_adapter_tb;
       $display("cycle %0d: slots after the pointer wraps", cycle);
       slot_after_wrap();
     end
+    if (phase == "all" || phase == "crc_values") begin
+      $display("cycle %0d: USB 3.2 CRC values", cycle);
+      test_crc_values();
+    end
+    if (phase == "all" || phase == "cut_link_command") begin
+      $display("cycle %0d: link commands cut by a new burst", cycle);
+      test_cut_link_command();
+    end
+    if (phase == "all" || phase == "short_keep_header") begin
+      $display("cycle %0d: header packets whose keep ends inside them", cycle);
+      test_short_keep_header();
+    end
+  endtask
+
+  // TYPED PACKETS AT THE PORTS
+  // These groups compare the ports with bytes typed in here rather than with the bench's own CRC functions. Each
+  // starts from a core reset, so that HSN 0 is next in both directions wherever the group runs.
+  task automatic fresh_core();
+    drain();
+    core_reset(6);
+    traffic.restart_sequences();
+    wait (!quiet);
+    cycles(16);
+    wait_ring_ready(3);
+    u_west.log_clear();
+    u_switch.log_clear();
+  endtask
+
+  function automatic logic [127:0] word_of(octets_t bytes);
+    logic [127:0] word;
+    word = '0;
+    foreach (bytes[i])
+      word[8*i +: 8] = bytes[i];
+    return word;
+  endfunction
+
+  function automatic longint west_seen(bit port, octets_t bytes);
+    for (int i = 0; i < u_west.logged[port].size(); i++)
+      if (u_west.logged[port][i] == bytes)
+        return u_west.logged_at[port][i];
+    return -1;
+  endfunction
+
+  function automatic longint east_seen(octets_t bytes);
+    foreach (u_switch.logged[i])
+      if (u_switch.logged[i] == bytes)
+        return u_switch.logged_at[i];
+    return -1;
+  endfunction
+
+  task automatic wait_west(bit port, octets_t bytes, int limit, string what, output longint seen);
+    longint start;
+    start = cycle;
+    seen = west_seen(port, bytes);
+    while (seen < 0 && cycle - start < limit) begin
+      @(negedge clk);
+      seen = west_seen(port, bytes);
+    end
+    if (seen < 0)
+      bench_error($sformatf("%s: west_tx port %0d did not carry %s within %0d cycles", what, port,
+                            packet_builder::hex_text(bytes, 40), limit));
+  endtask
+
+  task automatic wait_east(octets_t bytes, int limit, string what, output longint seen);
+    longint start;
+    start = cycle;
+    seen = east_seen(bytes);
+    while (seen < 0 && cycle - start < limit) begin
+      @(negedge clk);
+      seen = east_seen(bytes);
+    end
+    if (seen < 0)
+      bench_error($sformatf("%s: east_tx did not carry %s within %0d cycles", what, packet_builder::hex_text(bytes, 40),
+                            limit));
+  endtask
+
+  // USB 3.2 CRC VALUES
+  task automatic crc_helpers_typed();
+    logic [10:0] bodies[$];
+    logic [15:0] words[$];
+    octets_t counting;
+    octets_t digits;
+    bodies = {lgood(0), LRTY, lgo(1), LAU, LXU, LUP, LPMA, LBAD};
+    words = {16'h1000, 16'h3900, 16'hBA01, 16'hF280, 16'h6B00, 16'hB400, 16'hDB80, 16'h8980};
+    foreach (bodies[i])
+      if (packet_builder::link_word(bodies[i]) != words[i])
+        bench_error($sformatf("the bench makes link command word %04h for body %03h, USB 3.2 gives %04h",
+                              packet_builder::link_word(bodies[i]), bodies[i], words[i]));
+    counting = {8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B};
+    if (packet_builder::crc16(counting, 0, 12) != 16'hC8E0)
+      bench_error($sformatf("the bench gives CRC-16 field %04h for header bytes 00 to 0B, USB 3.2 gives C8E0",
+                            packet_builder::crc16(counting, 0, 12)));
+    digits = {8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    if (packet_builder::crc32(digits, 0, 9) != 32'hCBF4_3926)
+      bench_error($sformatf("the bench gives CRC-32 field %08h for 123456789, USB 3.2 gives CBF43926",
+                            packet_builder::crc32(digits, 0, 9)));
+  endtask
+
+  task automatic test_crc_values();
+    octets_t lgo_u1;
+    octets_t lxu;
+    octets_t lup;
+    octets_t lau;
+    octets_t lpma;
+    octets_t lrty;
+    octets_t lgood_0;
+    octets_t lgood_1;
+    octets_t lgood_2;
+    octets_t header;
+    octets_t header_next;
+    octets_t dph_down;
+    octets_t dph_up;
+    octets_t dpp;
+    octets_t burst;
+    longint taken;
+    longint seen;
+    crc_helpers_typed();
+    fresh_core();
+    acknowledge_all(0);
+    u_west.logging = 1;
+    u_switch.logging = 1;
+    // The far end leaves the forwarded LGO_U1 unanswered, so that any LAU or LXU on west_tx is the adapter's own.
+    u_switch.answer_lgo = 0;
+    lgo_u1 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h01, 8'hBA, 8'h01, 8'hBA};
+    lxu = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'h6B, 8'h00, 8'h6B};
+    lup = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'hB4, 8'h00, 8'hB4};
+    lau = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h80, 8'hF2, 8'h80, 8'hF2};
+    lpma = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h80, 8'hDB, 8'h80, 8'hDB};
+    lrty = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'h39, 8'h00, 8'h39};
+    lgood_0 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h00, 8'h10, 8'h00, 8'h10};
+    lgood_1 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h01, 8'hE8, 8'h01, 8'hE8};
+    lgood_2 = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h02, 8'hA8, 8'h02, 8'hA8};
+    header = {8'hFB, 8'hFB, 8'hFB, 8'hF7, 8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09,
+              8'h0A, 8'h0B, 8'hE0, 8'hC8, 8'h00, 8'h10};
+    header_next = {8'hFB, 8'hFB, 8'hFB, 8'hF7, 8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09,
+                   8'h0A, 8'h0B, 8'hE0, 8'hC8, 8'h01, 8'hE8};
+    dph_down = {8'hFB, 8'hFB, 8'hFB, 8'hF7, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h09, 8'h00, 8'h00, 8'h00,
+                8'h00, 8'h00, 8'h49, 8'h8F, 8'h01, 8'hE8};
+    dph_up = {8'hFB, 8'hFB, 8'hFB, 8'hF7, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h09, 8'h00, 8'h00, 8'h00,
+              8'h00, 8'h00, 8'h49, 8'h8F, 8'h02, 8'hA8};
+    dpp = {8'h5C, 8'h5C, 8'h5C, 8'hF7, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39, 8'h26,
+           8'h39, 8'hF4, 8'hCB, 8'hFD, 8'hFD, 8'hFD, 8'hF7};
+
+    // LGO_U1 answered with LXU
+    u_west.send(1, lgo_u1);
+    while (u_west.queued() > 0)
+      @(negedge clk);
+    taken = adapter_model::burst_first_take[u_west.next_burst_id - 1];
+    wait_west(1, lxu, ANSWER_CYCLES + 20, "USB 3.2 LGO_U1", seen);
+    if (seen >= 0 && seen - taken > ANSWER_CYCLES)
+      bench_error($sformatf("USB 3.2 LGO_U1: LXU on west_tx %0d cycles after the LGO_U1 was taken", seen - taken));
+    wait_east({8'h09, 8'h10, 8'h04, 8'hE1, 8'h01, 8'hBA, 8'h01, 8'hBA}, 100, "USB 3.2 LGO_U1", seen);
+    drain();
+    ring_expect(REG_DOWN_CRC5, 0, "USB 3.2 LGO_U1");
+
+    // LGO_U1 answered with LAU where the policy accepts U1
+    configure(REG_LP_POLICY, 32'h0000_0010);
+    u_west.send(1, lgo_u1);
+    wait_west(1, lau, ANSWER_CYCLES + 20, "USB 3.2 LGO_U1 accepted", seen);
+    drain();
+    configure(REG_LP_POLICY, 0);
+
+    // LGO_U1 from east, which the host accepts, so that the adapter sends LPMA
+    u_west.answer_lgo = 1;
+    u_switch.send(0, lgo_u1);
+    wait_west(0, lgo_u1, 100, "USB 3.2 LGO_U1 from east", seen);
+    wait_west(0, lpma, 200, "LPMA after the host's LAU", seen);
+    drain();
+    u_west.answer_lgo = 2;
+
+    // keepalives
+    wait_west(0, lup, adapter_model::keepalive + 300, "keepalive", seen);
+    wait_west(1, lup, adapter_model::keepalive + 300, "keepalive", seen);
+
+    // header packet from west, copied and replayed once
+    configure(REG_REPLAY, 3 << 24 | 300);
+    u_west.send(0, header);
+    wait_east({8'h08, 8'h20, 8'h10, 8'hCE, 8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09,
+               8'h0A, 8'h0B, 8'hE0, 8'hC8, 8'h00, 8'h10}, 100, "USB 3.2 header packet from west", seen);
+    wait_east({8'h08, 8'h20, 8'h10, 8'hCE, 8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09,
+               8'h0A, 8'h0B, 8'hE0, 8'hC8, 8'h00, 8'h42}, 300 + REPLAY_SLACK, "replay of its copy", seen);
+    u_switch.send(0, lgood_0);
+    drain();
+    ring_expect(REG_DOWN_CRC16, 0, "USB 3.2 header packet from west");
+    ring_expect(REG_DOWN_CRC5, 0, "USB 3.2 header packet from west");
+    configure(REG_REPLAY, REPLAY_RESET);
+
+    // the same from east, then HSN 1, each released by the host's LGOOD_n
+    u_switch.send(0, header);
+    u_switch.send(0, header_next);
+    wait_west(0, header, 200, "USB 3.2 header packet from east", seen);
+    wait_west(0, header_next, 200, "USB 3.2 header packet from east with HSN 1", seen);
+    drain();
+    u_west.send(0, lgood_0);
+    u_west.send(0, lgood_1);
+    drain();
+    ring_expect(REG_UP_CRC16, 0, "USB 3.2 header packets from east");
+    ring_expect(REG_UP_CRC5, 0, "USB 3.2 header packets from east");
+    ring_expect(REG_UP_DROPPED, 0, "USB 3.2 header packets from east");
+
+    // 123456789 each way
+    burst = dph_down;
+    append(burst, dpp);
+    u_west.send(0, burst);
+    wait_east({8'h08, 8'h70, 8'h0D, 8'h6D, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39, 8'h26,
+               8'h39, 8'hF4, 8'hCB, 8'h00, 8'h00, 8'h00}, 100, "USB 3.2 DPP from west", seen);
+    u_switch.send(0, lgood_1);
+    burst = dph_up;
+    append(burst, dpp);
+    u_switch.send(0, burst);
+    wait_west(0, dpp, 200, "USB 3.2 DPP from east", seen);
+    u_west.send(0, lgood_2);
+    drain();
+
+    // LRTY alone, with every copy released
+    u_west.send(0, packet_builder::link_command(LBAD));
+    wait_west(0, lrty, 200, "LRTY for the host's LBAD", seen);
+    drain();
+    ring_expect(REG_DOWN_CRC32, 0, "USB 3.2 DPP from west");
+    ring_expect(REG_UP_CRC32, 0, "USB 3.2 DPP from east");
+    ring_expect(REG_REPLAYS, 1, "USB 3.2 CRC values");
+    ring_expect(REG_STORE_ERRORS, 0, "USB 3.2 CRC values");
+    check_counters("USB 3.2 CRC values", 1);
+    u_west.logging = 0;
+    u_switch.logging = 0;
+    u_switch.answer_lgo = 1;
+    acknowledge_all(1);
+  endtask
+
+  // LINK COMMAND CUT BY A NEW BURST
+  // A burst of three words without eop ends cut bytes into an LCRD_D, behind a DPH and its DPP, and a one-word burst
+  // with an LCRD_C follows at once. Cut 3 leaves the LCSTART incomplete, which sends nothing. From cut 4 on, the link
+  // command goes east between the chunk and the LCRD_C with zero bytes in place of those missing. A burst that ends
+  // with eop at the same byte gives the same.
+  task automatic cut_link_case(int cut, bit eop);
+    octets_t command;
+    octets_t digits;
+    octets_t burst;
+    octets_t lcrd_c;
+    octets_t tunneled_lcrd;
+    octets_t expected;
+    string what;
+    int length;
+    what = $sformatf("link command cut %0d bytes in by %s", cut, eop ? "eop" : "a new burst");
+    command = {8'hFE, 8'hFE, 8'hFE, 8'hF7, 8'h83, 8'hE0, 8'h83, 8'hE0};
+    digits = {8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39, 8'h41, 8'h42, 8'h43, 8'h44};
+    case (cut)
+      4: expected = {8'h08, 8'h10, 8'h04, 8'hEA, 8'h00, 8'h00, 8'h00, 8'h00};
+      5: expected = {8'h08, 8'h10, 8'h04, 8'hEA, 8'h83, 8'h00, 8'h00, 8'h00};
+      6: expected = {8'h08, 8'h10, 8'h04, 8'hEA, 8'h83, 8'hE0, 8'h00, 8'h00};
+      7: expected = {8'h08, 8'h10, 8'h04, 8'hEA, 8'h83, 8'hE0, 8'h83, 8'h00};
+      default: expected = {};
+    endcase
+    length = 16 - cut;
+    u_switch.log_clear();
+    burst = traffic.header_packet(0, 1, TYPE_DPH, length);
+    append(burst, packet_builder::dpp_packet(packet_builder::slice(digits, 0, length)));
+    append(burst, packet_builder::slice(command, 0, cut));
+    if (eop)
+      u_west.send(0, burst);
+    else
+      u_west.send_unframed(0, burst, 1, 0);
+    lcrd_c = packet_builder::link_command(lcrd(2));
+    u_west.send(0, lcrd_c);
+    tunneled_lcrd = {8'h08, 8'h10, 8'h04, 8'hEA, packet_builder::slice(lcrd_c, 4, 4)};
+    drain();
+
+    if (u_switch.logged.size() != (expected.size() > 0 ? 4 : 3))
+      bench_error($sformatf("%s: east_tx carried %0d packets, expected %0d", what, u_switch.logged.size(),
+                            expected.size() > 0 ? 4 : 3));
+    else if (expected.size() > 0 && u_switch.logged[2] != expected)
+      bench_error($sformatf("%s: east_tx carried %s after the chunk, expected %s", what,
+                            packet_builder::hex_text(u_switch.logged[2]), packet_builder::hex_text(expected)));
+    else if (u_switch.logged[u_switch.logged.size() - 1] != tunneled_lcrd)
+      bench_error($sformatf("%s: east_tx ended with %s, expected the LCRD_C", what,
+                            packet_builder::hex_text(u_switch.logged[u_switch.logged.size() - 1])));
+    ring_expect(REG_DOWN_FRAMING, 1, what);
+    clear_counter(REG_DOWN_FRAMING);
+  endtask
+
+  task automatic test_cut_link_command();
+    fresh_core();
+    u_switch.logging = 1;
+    for (int cut = 3; cut <= 7; cut++) begin
+      cut_link_case(cut, 0);
+      cut_link_case(cut, 1);
+    end
+    ring_expect(REG_DOWN_CRC5, 0, "link commands cut by a new burst or eop");
+    check_counters("link commands cut by a new burst or eop");
+    u_switch.logging = 0;
+  endtask
+
+  // HEADER PACKET WHOSE KEEP ENDS INSIDE IT
+  // Word A holds the tunneled header and header bytes 0 to 3 with keep 0011, and nonzero bytes in lanes 2 and 3.
+  // Word B holds the CRC-16 and link control word (HSN 0), then a tunneled LCRD, with keep 0111. The adapter must
+  // take lanes 2 and 3 of word A as zero bytes. With a CRC-16 right for those zeros the packet is good, is copied and
+  // moves the receive filter on. With the CRC-16 of the bytes in the lanes instead, it is counted and not copied.
+  // The host's LBAD shows the copy, since the LRTY is followed by its resend or by nothing.
+  task automatic short_keep_case(bit true_bytes);
+    octets_t forwarded_header;
+    octets_t lane_header;
+    octets_t word_a;
+    octets_t word_b;
+    octets_t forwarded;
+    octets_t next;
+    octets_t link;
+    octets_t resend;
+    logic [15:0] crc;
+    logic [15:0] control;
+    longint seen;
+    int logged;
+    string what;
+    what = true_bytes ? "keep ending inside a header packet, CRC-16 of the unkept bytes"
+                      : "keep ending inside a header packet, CRC-16 of zero bytes";
+    fresh_core();
+    acknowledge_all(0);
+    u_west.logging = 1;
+    forwarded_header = {8'h00, 8'h01, 8'h02, 8'h03, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    lane_header = {8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B};
+    if (true_bytes)
+      crc = packet_builder::crc16(lane_header, 0, 12);
+    else
+      crc = packet_builder::crc16(forwarded_header, 0, 12);
+    control = packet_builder::link_word(11'h000);
+    link = traffic.tunneled_link(adapter_model::hopid(0), lcrd(0));
+    word_a = {8'h08, 8'h20, 8'h10, 8'hCE, lane_header};
+    word_b = {crc[7:0], crc[15:8], control[7:0], control[15:8], link, 8'hA5, 8'hA5, 8'hA5, 8'hA5};
+    u_switch.send_word(word_of(word_a), 4'b0011, 4'b0001);
+    u_switch.send_word(word_of(word_b), 4'b0111, 4'b0010);
+    forwarded = {8'hFB, 8'hFB, 8'hFB, 8'hF7, forwarded_header, crc[7:0], crc[15:8], control[7:0], control[15:8]};
+    wait_west(0, forwarded, 200, what, seen);
+    drain();
+    ring_expect(REG_UP_CRC16, true_bytes ? 1 : 0, what);
+
+    logged = u_west.logged[0].size();
+    u_west.send(0, packet_builder::link_command(LBAD));
+    drain();
+    cycles(50);
+    for (int i = logged; i < u_west.logged[0].size(); i++) begin
+      resend = u_west.logged[0][i];
+      if (packet_builder::packet_kind(resend, 0) == KIND_HP
+          && (true_bytes || resend != packet_builder::delayed(forwarded)))
+        bench_error($sformatf("%s: the host's LBAD brought the resend %s", what,
+                              packet_builder::hex_text(resend, 40)));
+    end
+    if (!true_bytes && west_seen(0, packet_builder::delayed(forwarded)) < 0)
+      bench_error($sformatf("%s: the host's LBAD brought no resend of the forwarded packet", what));
+    if (!true_bytes) begin
+      u_west.send(0, packet_builder::link_command(lgood(0)));
+      drain();
+    end
+
+    // HSN 1 passes the receive filter only where the packet moved it on
+    next = packet_builder::hp_packet(forwarded_header, 1, 8'h00);
+    u_switch.send(0, next);
+    drain();
+    if (!true_bytes && west_seen(0, next) < 0)
+      bench_error($sformatf("%s: the header packet with HSN 1 did not reach west_tx", what));
+    if (!true_bytes) begin
+      u_west.send(0, packet_builder::link_command(lgood(1)));
+      drain();
+    end
+    ring_expect(REG_UP_DROPPED, true_bytes ? 1 : 0, what);
+    ring_expect(REG_STORE_ERRORS, 0, what);
+    check_counters(what, 1);
+    u_west.logging = 0;
+    acknowledge_all(1);
+  endtask
+
+  task automatic test_short_keep_header();
+    short_keep_case(0);
+    short_keep_case(1);
   endtask
 
   // LOCAL RETRY TOWARD THE HOST
@@ -2960,15 +3334,18 @@ module usb3_adapter_tb;
       seed = 1;
     seed_random(seed);
     traffic = new;
-    // test=retry runs every retry group in turn, which takes longer than the default allows
+    // test=retry and test=errors run all their groups in turn, which takes longer than the default allows
     if (test_name == "retry")
       cycle_limit = 450000;
+    if (test_name == "errors")
+      cycle_limit = 400000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     adapter_model::trace = $test$plusargs("trace");
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
     if (!retry_run && !(test_name inside {"workload", "single_packets", "bulk_replay", "alternating_ports", "low_power",
                             "local_answers", "tx_backpressure", "core_reset", "ring_vs_reset", "errors", "registers",
-                            "ring_reset", "down_partial_words"})) begin
+                            "ring_reset", "down_partial_words", "crc_values", "cut_link_command",
+                            "short_keep_header"})) begin
       bench_error($sformatf("unknown test %s", test_name));
       done = 1;
     end
@@ -3069,6 +3446,14 @@ module usb3_adapter_tb;
     wait (started);
     if (test_name == "errors") begin
       test_errors();
+      done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name inside {"crc_values", "cut_link_command", "short_keep_header"}) begin
+      test_errors(test_name);
       done = 1;
     end
   end
