@@ -18,6 +18,19 @@ estimate_parasitics -placement
 # REPAIR
 # Every switching port gets a buffer of its own at the edge, so that the pin sees one known load and driver.
 buffer_ports -inputs -outputs
+
+# A port's net to its buffer stays as it is, since the repairs can otherwise take the buffer out on a tight port
+# (west_tx_ready lost its own) and leave logic on the pin.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  if {[string match BUF* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 repair_design
 connect_supplies
 detailed_placement
