@@ -26,7 +26,8 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
     continue
   }
-  if {[string match BUF* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+  set load [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$load getMaster] getName]]} {
     $net setDoNotTouch 1
   }
 }
