@@ -28,7 +28,9 @@ Bench
        of the USB3 bytes it is given (a DPH and its DPP stay together), can set ``sof`` on lanes inside a packet and
        interleave the ports a tunneled packet at a time; far-end answers to LGO_Ux and header packets. After its own
        LGO_Ux the far end sends nothing more on that port until the host's LAU or LXU has come out of ``east_tx``, as
-       a USB3 link partner does in low-power entry.
+       a USB3 link partner does in low-power entry. The source can also send words lane by lane with their own
+       ``keep`` and ``sof``, and then gives the model each packet with the lanes outside ``keep`` as zero bytes, which
+       is how the adapter must take them.
    * - ``tb/ring_master.sv``
      - the ring master, one request at a time, with a response bound of 12 ``ring_clk`` cycles, checks that a write's
        response echoes its data and that a read's response beside status 0x02 or 0x04 carries zero, and a monitor of
@@ -199,8 +201,9 @@ Runs
        protocol counterexamples below. Among them the stale downstream copy after the far end's local retry, with
        both LGOOD_n ahead of the host's resends (no copy, no replay) and with the second behind its resend (a copy
        that it releases), and an LGOOD_n from east on each port's empty list, none counted in ``STORE_ERRORS``.
-       Counters are read and cleared after each group.
-     - counterexamples 2, 4 to 11, stale downstream copy
+       Last come three groups of typed-in packets: the check values of USB 3.2's CRCs, link commands cut by a new
+       burst, and a header packet whose ``keep`` ends inside it. Counters are read and cleared after each group.
+     - counterexamples 2, 4 to 11, stale downstream copy, USB 3.2 CRCs, cut link commands, short ``keep``
    * - ``test=registers``
      - Reset values, writable fields and reserved bits, read-only registers, unknown addresses, frames for other nodes
        and responses passing, counter clear, sensor code capture, alarm at and above the threshold and from the
@@ -234,9 +237,139 @@ cycles later. These lags are the RTL's, measured on it against the FIFO's own co
 with the skid FIFO's join of commit ``b7a7386``. A change to either pipeline must change the bench's
 ``SKID_ENTRY_CYCLES`` or ``SKID_TO_EAST_CYCLES``.
 
-Counterexamples from the protocol models map onto ``test=errors`` groups (``+phase=NAME`` runs one alone):
+``test=errors`` runs thirteen groups in this order: ``crc``, ``hec``, ``dropped``, ``framing``, ``replay``, ``list``,
+``protocol``, ``cancel``, ``limit``, ``slots``, ``crc_values``, ``cut_link_command`` and ``short_keep_header``.
+``+phase=NAME`` runs one of them alone. The counterexamples from the protocol models are in four of them.
 ``protocol`` holds 2, 4, 5, 6, 7 and 9, ``cancel`` sweeps 10 over 6 arrival times with LRTY and with LGOOD_n,
 ``limit`` sweeps 11 over 7 arrival times around the third timeout with each, and ``slots`` is 8.
+
+Typed-in packets
+~~~~~~~~~~~~~~~~
+
+The last three groups of ``test=errors`` compare the ports with bytes typed into the bench, not with the bench's own
+CRC functions, so a CRC that the bench and the RTL get wrong in the same way still fails. Each group starts from a
+core reset, so that HSN 0 is next in both directions, and each is also a run of its own (``test=crc_values``,
+``test=cut_link_command`` and ``test=short_keep_header``) in ``BENCH_EXTRA``. While a group runs, the host and the
+switch log the packets they take, and the group looks for its typed bytes in those logs.
+
+``crc_values`` first checks the bench's CRC functions against typed values: the link command words of LGOOD_0, LRTY,
+LGO_U1, LAU, LXU, LUP, LPMA and LBAD, the CRC-16 field of header bytes ``00`` to ``0B`` and the CRC-32 field of
+"123456789". It then sends the cases below in turn. The far end leaves the forwarded LGO_U1 unanswered, so every
+LAU, LXU and LPMA on ``west_tx`` is the adapter's own. Where the table gives two bytes for a link command, they are
+its word as sent, low byte first, and the packet is ``FE FE FE F7`` followed by the word twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - case
+     - sent
+     - expected
+   * - LGO_U1
+     - ``FE FE FE F7 01 BA 01 BA`` on ``west_rx`` port 1
+     - the LXU ``FE FE FE F7 00 6B 00 6B`` on ``west_tx`` port 1 within 480 cycles of the LGO_U1 being taken, the
+       LGO_U1 tunneled east unchanged, and no CRC-5 count
+   * - LGO_U1 that ``LP_POLICY`` accepts
+     - the same
+     - the LAU ``80 F2``
+   * - LGO_U1 from east
+     - ``01 BA`` on ``east_rx`` port 0, answered by the host with LAU
+     - the LGO_U1 on ``west_tx`` port 0, then the LPMA ``80 DB``
+   * - keepalive
+     - nothing, on either port
+     - the LUP ``00 B4`` on both ports
+   * - header packet from west
+     - header bytes ``00`` to ``0B``, CRC-16 ``E0 C8``, link control word ``00 10`` (HSN 0)
+     - the packet tunneled east unchanged and replayed once from its copy with ``00 42`` (Delayed bit set), and no
+       CRC-16 or CRC-5 count
+   * - header packets from east
+     - the same packet, then the same with HSN 1 (``01 E8``)
+     - both on ``west_tx`` port 0 unchanged, both copies released by the host's LGOOD_0 and LGOOD_1 without a count in
+       ``STORE_ERRORS``, no CRC count and nothing dropped
+   * - DPH and DPP, each way
+     - a DPP of "123456789" (bytes ``31`` to ``39``) with the CRC-32 ``26 39 F4 CB``
+     - the DPP carried unchanged, and no CRC-32 count
+   * - LBAD from the host
+     - LBAD on port 0, with every copy released
+     - the LRTY ``00 39`` alone
+
+The group fails when a CRC is not USB 3.2's. For example, an adapter that takes the LGO_U1's CRC-5 as bad sends no
+LXU, and the group's first line is then ``ERROR cycle 1181: USB 3.2 LGO_U1: west_tx port 1 did not carry
+fefefef7006b006b within 500 cycles``.
+
+``cut_link_command`` sends on port 0 a burst of three full words without ``eop``: a DPH, its DPP and the first 3 to
+7 bytes of an LCRD_D (``FE FE FE F7 83 E0 83 E0``), which start at byte 13 to 9 of the third word and run to its
+end. A one-word burst with an LCRD_C follows at once. The same bursts are sent again with ``eop`` on the third word,
+which must give the same result. Each case gives one count in ``DOWN_FRAMING_ERRORS`` and no CRC-5 count, and
+``east_tx`` must carry the DPH, the DPP's chunk, the tunneled link command below (HopID 8, PDF 0001, length 4) and
+the LCRD_C, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bytes sent
+     - ``east_tx`` between the chunk and the LCRD_C
+   * - 3
+     - nothing, since the LCSTART is cut
+   * - 4
+     - ``08 10 04 EA 00 00 00 00``
+   * - 5
+     - ``08 10 04 EA 83 00 00 00``
+   * - 6
+     - ``08 10 04 EA 83 E0 00 00``
+   * - 7
+     - ``08 10 04 EA 83 E0 83 00``
+
+A lost link command shows as the LCRD_C where the model expects the cut one, for example ``ERROR cycle 1767: east_tx
+sent hop 8 LC LCRD_C (081004ea82c082c0), expected hop 8 LC bad-crc word 0000 (081004ea00000000), first difference at
+byte 4: 82, expected 00``.
+
+``short_keep_header`` sends a tunneled header packet of port 0 on ``east_rx`` in two words, the first of which ends
+its ``keep`` inside the packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 17 17 17 17
+
+   * - word
+     - ``keep``
+     - ``sof``
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - first
+     - ``0011``
+     - ``0001``
+     - tunneled header ``08 20 10 CE``
+     - header bytes ``00 01 02 03``
+     - ``04 05 06 07``, outside ``keep``
+     - ``08 09 0A 0B``, outside ``keep``
+   * - second
+     - ``0111``
+     - ``0010``
+     - CRC-16 and link control word (HSN 0)
+     - tunneled LCRD
+     - tunneled LCRD
+     - ``A5 A5 A5 A5``, outside ``keep``
+
+The adapter must take header bytes 4 to 11 as zero bytes. In the first case the CRC-16 is that of those zeros. The
+packet must reach ``west_tx`` with the zeros and without a count in ``UP_CRC16_ERRORS``, the host's LBAD must bring
+the LRTY and a resend of exactly the forwarded bytes, and a header packet with HSN 1 must then pass the receive
+filter. In the second case the CRC-16 is that of the bytes in the lanes outside ``keep``. The packet must still
+reach ``west_tx`` with zeros, be counted once in ``UP_CRC16_ERRORS`` and get no copy, so the host's LBAD brings the
+LRTY alone, and the packet with HSN 1 is dropped and counted in ``UP_DROPPED``. An adapter that checks the bytes in
+the lanes outside ``keep`` fails the first case, for example with ``ERROR cycle 954: keep ending inside a header
+packet, CRC-16 of zero bytes: register 38 reads 00000001, expected 00000000``.
+
+These groups leave the following open.
+
+- ``short_keep_header`` drives one layout only: port 0, the header packet starting in lane 0 and ``keep`` 0011. Other
+  alignments, port 1, and link commands or data chunks in a word with short ``keep`` are not driven.
+- ``cut_link_command`` and ``short_keep_header`` take their CRC fields from the bench's functions (the DPH, the DPP
+  and the LCRD_C, and the CRC-16 of each case), which ``crc_values`` checks against the typed values.
+- The typed LXU is held to its 480 cycles only on an idle adapter.
 
 Figures
 -------
@@ -269,12 +402,13 @@ Running
 ``make bench`` builds the bench in Verilator under ``build/bench/verilator`` and runs every entry of ``BENCH_RUNS``
 from the project's root with ``+period_ns=0.8`` last, as sign-off does. ``make bench-sim`` runs the same entries in
 the simulator. Each run leaves its log in ``build/bench/logs``. Plusargs are ``+test=NAME``, ``+seed=N`` (traffic),
-``+phase=NAME`` (one group of ``test=errors``), ``+cycle_limit=N`` (watchdog, 300,000 by default and 450,000 for
-``test=retry``) and ``+trace``
-(the model's store decisions). ``BENCH_RUNS`` equals the bench's list of runs in ``design.json``, which sign-off
-runs and which holds twelve at most, so some runs call two test sequences in turn. ``make bench-extra`` runs the
-entries of ``BENCH_EXTRA``, the parts of those runs alone for debugging: ``test=alternating_ports``,
-``test=ring_reset,seed=4`` and the thirteen retry runs. ``make bench-misses`` runs the entries of ``BENCH_MISSES``,
+``+phase=NAME`` (one group of ``test=errors``), ``+cycle_limit=N`` (watchdog, 300,000 cycles by default, 400,000 for
+``test=errors`` and 450,000 for ``test=retry``) and ``+trace`` (the model's store decisions). ``BENCH_RUNS`` equals
+the bench's list of runs in ``design.json``, which sign-off runs and which holds twelve at most, so some runs call
+two test sequences in turn. ``make bench-extra`` runs the eighteen entries of ``BENCH_EXTRA``, the parts of those
+runs alone for debugging: ``test=alternating_ports``, ``test=ring_reset,seed=4``, the thirteen retry runs and the
+three groups of typed-in packets, ``test=crc_values``, ``test=cut_link_command`` and ``test=short_keep_header``.
+``make bench-misses`` runs the entries of ``BENCH_MISSES``,
 checks that the RTL fails today, which stay out of sign-off's runs since the mutant check needs every run to pass
 without a mutant. It is empty at present.
 
@@ -287,45 +421,46 @@ without a mutant. It is empty at present.
      - seconds
    * - ``test=workload``
      - workload
-     - 0.5
+     - 0.4
    * - ``test=single_packets``
      - single packets, then alternating ports
-     - 2.4
+     - 4.1
    * - ``test=bulk_replay``
      - bulk replay
-     - 0.4
+     - 0.7
    * - ``test=low_power``
      - low power
-     - 0.7
+     - 0.8
    * - ``test=local_answers``
      - local answers
-     - 0.9
+     - 1.2
    * - ``test=tx_backpressure,seed=2``
      - ``west_tx`` backpressure
-     - 0.7
+     - 0.6
    * - ``test=core_reset,seed=3``
      - core reset
-     - 0.5
+     - 1.3
    * - ``test=ring_vs_reset``
      - ring accesses across core resets, then ring resets
-     - 2.2
+     - 4.1
    * - ``test=errors``
      - every group of ``test=errors``
-     - 4.0
+     - 5.0
    * - ``test=registers``
      - registers and sensor
      - 0.5
    * - ``test=down_partial_words``
      - short words at the east edge, then the skid FIFO's join
-     - 1.0
+     - 0.9
    * - ``test=retry``
      - the thirteen retry runs
-     - 3.5
+     - 6.6
 
-The seconds are those that ``make bench`` printed for the bench of commit ``1117370`` on the RTL of ``38b8e06``, on a
-loaded machine. The twelve runs took 17.3 s together, under sign-off's 40, plus about five minutes to build with four
-threads under that load. With the stall group of review row B2 and the groups of rows E1 and E3 in the bench, the
-twelve runs took 15.7 s together and ``test=retry`` 4.3 s of them, at a load average of about 6 on 15 cores.
+The seconds are those that ``make bench`` printed at commit ``600ef02``, with the bench built on one thread
+(``BENCH_JOBS=1``) at a load average of 5 to 12 on 15 cores. The twelve runs took 26.2 s together, under sign-off's
+40, and the build about 22 minutes. ``test=errors`` ends at cycle 284,620, inside its watchdog of 400,000. ``make
+bench-extra`` passed its eighteen runs in 9.1 s, ``test=crc_values``, ``test=cut_link_command`` and
+``test=short_keep_header`` in 0.4, 0.2 and 0.2 s of them.
 
 Each class of check was seen to fail on an injected fault in a behavioural model of the adapter used while the RTL
 was written: a flipped data bit, a word without a credit, a missing ``sof``, ``keep`` with a gap, a nonzero pad, a
@@ -347,6 +482,10 @@ every new burst while one is open, and the check moved into ``test=errors``.
 
 Results
 -------
+
+At commit ``600ef02`` every run of ``make bench`` and ``make bench-extra`` passes in Verilator, with the times given
+under Running. The simulator and sign-off's bench check were not run at that commit. The results below were taken
+on the commits named in them.
 
 All twelve runs pass in sign-off's bench check (``signoff run signoff/usb3_adapter.toml --only lock,design,bench``)
 on the RTL of commit ``5ec56d6`` with the bench of that revision, 12 to 15 s for the runs on a loaded machine, and in
@@ -453,7 +592,7 @@ With the bench of ``1117370``, which adds counterexamples 13 to 19 of the local 
 in 0.8 s. ``make bench-misses`` fails its one run as below. Sign-off's check (``signoff run
 signoff/usb3_adapter.toml --only lock,design,bench -j 4``) passes design (14 of 14 items) and bench (16 of 16).
 
-Open misses: none in ``make bench-misses`` at commit ``53e80bb``.
+Open misses: none. ``BENCH_MISSES`` is empty at commit ``600ef02``.
 
 - Counterexamples 15 and 18, a copy released at its timeout during a retry, failed on the RTL before commit
   ``4d94b8a``. With ``REPLAY_TIMEOUT`` at 60, HSN 0 of port 0 reaches ``east_rx`` at cycle 643, the host's LBAD
@@ -526,7 +665,7 @@ of existing runs, and the third changes no output.
      - ``credit_exhaustion`` in ``test=tx_backpressure,seed=2``
      - fails, 512 words sent without credit after the single grant
    * - 91
-     - ``rtl/up_delineator.sv:510``, lane 1's condition stuck at 1 in the load enable of header position 1
+     - ``rtl/up_delineator.sv:523``, lane 1's condition stuck at 1 in the load enable of header position 1
      - none
      - passed all twelve runs in the check, and passes them at ``9c95f28`` with the load forced to 1
 
@@ -700,23 +839,23 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
        valid
      - k-induction
      - proved
-     - 5 s
+     - 12 s
    * - mutant 91
      - a good packet from lane 0 or 1 read after an extra load of the copy's position 1
      - cover, 24 steps
      - reached at step 7
-     - 7 s
+     - 10 s
    * - mutant 91
      - the delineator beside a copy in which position 1 misses its load for a header in lane 1 (planted)
      - k-induction
      - fails at step 5, as it must
-     - 5 s
+     - 10 s
    * - mutant 91
      - the upstream header store beside a copy whose payload and good flag are free while their valid is low, every
        output and the SRAM macro's pins
      - k-induction
      - proved
-     - 1 s
+     - 2 s
    * - mutant 91
      - the same pair with both stores capturing on the good flag without its valid (planted)
      - k-induction
@@ -726,54 +865,55 @@ with, so a time-out or an undecided induction fails the target. A fault must fai
      - the delineator beside its mutated copy, every bit of ``word``
      - bounded, 6 steps
      - fails at step 2, as it must
-     - 1 s
+     - 2 s
    * - stage 1 gate
      - the delineator beside its mutated copy, each output under its own valid, CRC-32 checker cut
      - ABC pdr
      - proved
-     - 148 s
+     - 366 s
    * - stage 1 gate
      - the same with stage 1 taken without an offered word, in both copies (planted)
      - bounded, 8 steps
      - fails at step 3 on ``word_valid_same``, as it must
-     - 2 s
+     - 3 s
    * - stage 1 gate
      - the CRC-32 checker beside itself, its inputs agreeing as the delineator gives them
      - ABC pdr
      - proved
-     - 64 s
+     - 104 s
    * - stage 1 gate
      - the same with the start length read in a word without a start (planted)
      - bounded, 6 steps
      - fails at step 3 on ``term_same``, as it must
-     - 2 s
+     - 4 s
    * - stage 1 gate
      - the tunnel builder beside itself, its head words agreeing as the skid FIFO keeps them
      - ABC pdr
      - proved
-     - 188 s
+     - 316 s
    * - stage 1 gate
      - the same with the tunnel builder taking an empty head (planted)
      - bounded, 4 steps
      - fails at step 1 on ``lanes_same``, as it must
-     - 2 s
+     - 3 s
    * - stage 1 gate
      - the adapter beside itself, delineators and tunnel builders cut to outputs that agree as proved, every port and
        register
      - k-induction, 1 step
-     - undecided, time-out
-     - 20 min
+     - undecided, time-out at the 20-minute limit
+     - 1,201 s
    * - stage 1 gate
      - the same with the skid FIFO loading its head from an empty queue (planted)
      - bounded, 6 steps
      - fails at step 5 on ``head_same``, as it must
-     - 27 s
+     - 58 s
 
-The times are from ``make mutant-proofs`` at commit ``a4d1f59``, with other jobs on the machine, those of the
-store error rows from ``make formal-store-errors`` at commit ``9f8dbd0``, those of the mutant 91 rows from
-``make formal-hp-position`` at commit ``578c7b0``, and those of the stage 1 gate from ``make formal-s1-gate`` at
-commit ``93da860``. A step is a cycle, except in the runs of mutant 91, where the clock changes in every step and a
-cycle takes two.
+Every run is on the RTL of commit ``600ef02`` and ended with the status listed. The times of the stage 1 gate's
+three proofs and of the adapter's run are from one run of ``make formal-s1-gate`` with another proof running beside
+it. The other times are from runs held to one CPU, with other jobs on the machine: ``make formal-store-errors``,
+``make formal-up-buffer`` (the rows of mutant 25) and ``make formal-hp-position`` (those of mutant 91) took 62 s
+together with ``make array-proofs``, and the stage 1 gate's bounded runs and planted faults 107 s. A step is a
+cycle, except in the runs of mutant 91, where the clock changes in every step and a cycle takes two.
 
 The stage 1 gate mutant (``rtl/clock_gate.sv:13``) changes only what the delineator's stage flops hold when a reset
 ends, since its gate opens on ``west_rx_valid`` alone after the reset as before it. The runs set out to show that
@@ -805,7 +945,8 @@ first cycle where an assertion of any run failed, that run's assumptions would s
 Together the four cover the two complete adapters.
 
 The first three parts are proved. The adapter's step is undecided, so ``make formal-s1-gate`` and
-``make mutant-proofs`` fail. Its k-induction of one step ran into its 20 minute limit in the table's run. By hand, on
+``make mutant-proofs`` fail, and the proof stays listed as an open item of sign-off. Its k-induction of one step ran
+into its 20-minute limit in the table's run. By hand, on
 the same harness, a second k-induction and ABC's pdr each ran into a 20 minute limit, pdr in frame 11. With the
 tunnel builders left in, the step's k-induction ran 21 minutes by hand, and pdr reached frame 25 in 25 minutes with
 29 of its properties proved. Before this harness, induction steps of 2 to 3 minutes each gave counterexamples, each
@@ -916,15 +1057,15 @@ is not part of ``make mutant-proofs``.
      - array
      - what bounds the index
      - assertion
-   * - ``s2_end_match[16 + next_index]``, ``rtl/down_delineator.sv`` line 547
+   * - ``s2_end_match[16 + next_index]``, ``rtl/down_delineator.sv`` line 555
      - 20 bits
      - ``late_end``, which is part of the same term, holds ``next_index`` at 3 or less
      - ``end_match_in_range`` while ``late_end`` and ``end_due_next`` are set
-   * - ``entry[read_pointer]``, ``rtl/skid_fifo.sv`` line 206
+   * - ``entry[read_pointer]``, ``rtl/skid_fifo.sv`` line 213
      - 14 entries
      - ``read_pointer`` is reset to 0 and wraps from 13 to 0
      - ``entry_in_range``, ``read_pointer`` below 14 in every cycle
-   * - ``aligned[4 * index[2:0] + b]``, ``rtl/tunnel_builder.sv`` line 313
+   * - ``aligned[4 * index[2:0] + b]``, ``rtl/tunnel_builder.sv`` line 315
      - 24 bytes
      - the read sits under ``index < 6``, and ``b`` is at most 3
      - ``4 * index[2:0] + b < 24`` on the line after the read
@@ -962,7 +1103,7 @@ read.
    * - delineator, ``late_end`` by byte count alone, without its index bound (planted)
      - k-induction
      - fails at step 5, as it must
-     - 3 s
+     - 2 s
    * - skid FIFO
      - k-induction
      - proved
@@ -970,7 +1111,7 @@ read.
    * - skid FIFO, ``read_pointer`` wrapping at 14 (planted)
      - k-induction
      - fails at step 33, as it must
-     - 4 s
+     - 2 s
    * - tunnel builder
      - k-induction
      - proved
@@ -978,12 +1119,13 @@ read.
    * - tunnel builder, guard ``index <= 6`` (planted)
      - k-induction
      - fails at step 0, as it must
-     - 2 s
+     - 1 s
 
-The times are from ``make array-proofs`` at commit ``83cad19``, which took 19 s in all, with other jobs on the
-machine. With ``make -j3`` the three units run side by side in 6 s. In the delineator's trace a DPH is followed by a
-DPP start, and the late end is judged in the DPP's word with ``next_index`` at 11, so bit 27 is read. The skid FIFO's
-trace reads fourteen words from its entries. The tunnel builder's fails on its head inputs alone.
+The times are from ``make array-proofs`` at commit ``600ef02``, held to one CPU with other jobs on the machine, which
+took 15 s in all. The three units share no files, so ``make -j3 array-proofs`` can run them side by side. In the
+delineator's trace a DPH is followed by a DPP start, and the late end is judged in the DPP's word with ``next_index``
+at 11, so bit 27 is read. The skid FIFO's trace reads fourteen words from its entries. The tunnel builder's fails on
+its head inputs alone.
 
 Coverage
 --------
@@ -1473,8 +1615,8 @@ Not covered
 - Counter saturation at 0xFFFF and a clear and an event in the same cycle. The limit of two events a word is
   reached only by start flags inside a packet (``UP_HEC_ERRORS``) and by framing errors. More than two store errors
   in one cycle are not driven. The store error proof covers any number.
-- A word on ``east_rx`` whose ``keep`` ends inside a packet, a start without ``sof``, HopID bit 7 and the bits of
-  header byte 1 that are not checked.
+- A word on ``east_rx`` whose ``keep`` ends inside a packet, except in the one layout of ``short_keep_header``, a
+  start without ``sof``, HopID bit 7 and the bits of header byte 1 that are not checked.
 - Byte enables of words other than a burst's last are always set.
 - A full store of 256 slots. The lists of 4 fill first, and counterexample 8 wraps the allocation pointer with at
   most 3 copies in flight.
@@ -1522,8 +1664,9 @@ and then lists every check as PASS or FAIL. It runs every check before it fails.
      - every one of the 16 chains shifts a pattern from ``scan_in`` to ``scan_out`` through the netlist
    * - ``xcheck``
      - ``tests/reset_xcheck_tb.sv``
-     - no control output is unknown after each reset, in four-state runs of the RTL and of a word-level netlist of it,
-       each with either reset released first at power-up
+     - no control output is unknown after each reset, and each with a stated reset value holds it during the reset,
+       in four-state runs of the RTL and of a flat word-level netlist of it, each with either reset released first
+       at power-up
    * - ``ring-powerup``
      - ``tests/ring_powerup_tb.sv``
      - from a power-up state whose ring side holds a write of ``HOPID``, with ``rst_n`` released first, the core
@@ -1547,6 +1690,49 @@ and then lists every check as PASS or FAIL. It runs every check before it fails.
      - ``tests/sensor_ir.tcl``
      - the static drop on ``VDD_SENSOR`` from its pad to the sensor's pin at 2 mA is at most 2% of 0.7 V, through at
        least 8 cuts a via level
+
+Each four-state run of ``make xcheck`` starts every variable unknown and has three phases: power-up with both
+resets held from time zero, a core reset alone and a ring reset alone, each followed by 1,500 core cycles, longer
+than the 1,024 credit pulses after a core reset. Ten outputs are judged in each phase, 30 checks a run. The two
+orders of release at power-up are these.
+
+- Ring first. ``ring_rst_n`` is released after 6 ring cycles and ``rst_n`` at the next falling ``clk`` edge.
+- Core first. ``rst_n`` is released after 5 core cycles. The first ``ring_clk`` edge comes at 12 ns, after the core
+  has left reset, and ``ring_rst_n`` is released after 6 ring cycles.
+
+Each order runs on the RTL and on a flat netlist of word-level cells that synthesis writes from the RTL, four runs in
+all. The netlist runs are needed because the RTL simulation takes an unknown if-condition as false and keeps the
+flop's value, which hides the unknown. The netlist's multiplexer passes it on, as it should, since a real flop's
+power-up value can go either way.
+
+``make ring-powerup`` forces the power-up state listed in ``tests/ring_powerup_tb.sv`` for 10 ps: the core's reset
+synchroniser in reset, the ring port waiting with a write of 0x2A15 to ``HOPID`` and its copy of the core's reset
+report set, and the core's ring synchroniser showing that report. It releases ``rst_n`` after 5 core cycles and
+``ring_rst_n`` after 6 ring cycles, with the first ring edge at 12 ns. It then reads ``LP_POLICY``, ``HOPID``,
+``KEEPALIVE``, ``REPLAY`` and ``SENSOR`` back through the ring, with up to four tries for a read whose answer has
+status 0x04. The run fails when the core serves a request before the ring domain has been reset and has
+acknowledged the core reset, or when a register does not read its reset value.
+
+``make ring-powerup-fault`` and the netlist case of ``make xcheck-fault`` plant
+``tests/cases/ring_report_from_power_up.patch`` in copies of the ring node and port. With it the core ends its reset
+block on an acknowledgement held from power-up, and the ring port raises a request while it holds one. Both checks
+are seen to fail on it. The netlist run in the core-first order finds ``west_tx_valid``, ``west_tx_sop`` and
+``west_tx_eop`` unknown after both resets. The power-up test prints ``FAIL the core served a ring request at 14.800
+ns, before the ring domain was reset and acknowledged the core reset (6 of 6 requests served early)`` and ``FAIL
+HOPID (08) reads 00002a15 with status 01, reset value 00000908``.
+
+At commit ``600ef02`` the four runs of ``make xcheck`` pass their 30 checks each and ``make ring-powerup`` its six,
+and ``make xcheck-fault`` and ``make ring-powerup-fault`` see every fault as planted. The four targets took 21 s
+together on one CPU.
+
+These two checks leave the following open.
+
+- The power-up test checks one power-up state of the handshake.
+- Whether a request was served and whether the ring domain acknowledged the core reset are judged from signals
+  inside the design (the ring node's ``execute`` strobe, the ring port's reset and its copy of the core's report),
+  not at the ports.
+- The word-level netlist gives an unknown for a read past an array's end, where gates give some value. The array
+  proofs show that the three such reads that synthesis warns of stay inside their arrays wherever they are used.
 
 The clock report also prints, for each corner and clock, the insertion delay (least, mean and largest arrival) and
 skew of the flops, of the SRAMs and of the sensor, how far the SRAM clock pins run ahead of the flops, and the
@@ -1583,7 +1769,7 @@ SRAM's feed was chosen by its lead.
      - 9.34% SLVT of 68,303 cells
    * - ``xcheck``
      - PASS
-     - 30 checks
+     - 30 checks, in the one RTL run that the check then made
    * - ``clock-report``
      - FAIL
      - 19 of 20 SRAMs lead the flops within 40 um of them by 17.3 to 44.8 ps at SS; ``u_down_timestamps`` leads by
