@@ -5,11 +5,8 @@ USB3 tunnel adapter integration note
 east and north edges and its supplies on M9 bump pads. This note gives what the chip needs to place, connect, power
 and time it. The ports' behaviour is in the interface note, and the plan gives the floorplan and clocking.
 
-Every figure below is release 1.1's, from run r014 (commit ``c94f40f``), unless a row names another run. Figures
-that rest on the typical-only SRAM and sensor views are marked as estimates. Release 1.2 (commit ``b1ed07a``, runs
-r017 and r018) keeps release 1.1's layout, pins, keep-outs, supplies, clocks and budgets. It differs only in the
-timing views' minimum period and in three scan chains, as those sections say. Its views are written by
-``make handoff-eco`` to ``build/eco/handoff``.
+Every figure below is release 1.3's, from run r023 (commit ``84521bc``), unless a row names another run. Figures
+that rest on the typical-only SRAM and sensor views are marked as estimates.
 
 Views
 -----
@@ -52,8 +49,8 @@ fails if a hand-off SDC holds a ``source`` line.
 - The reference register of each clock is one that the clock port drives through buffers alone. Behind a clock gate
   it would lose its clock in a timer that holds the gate's test enable at 1 in shift mode, and every port delay with
   it.
-- One register stands for every corner, while sign-off takes the mean at each corner. In the read-back its arrival
-  is 0.4 ps before sign-off's mean at SS and 1.8 ps before it at FF.
+- One register stands for every corner, while sign-off takes the mean at each corner. In the read-back its arrival,
+  midway between its late and early values, is 1.3 ps before sign-off's mean at SS and 1.9 ps after it at FF.
 - The written files carry no comments. The reasons for the case analysis, the crossing bounds and the derates are in
   ``constraints/``.
 
@@ -64,15 +61,13 @@ in a comment in the cell and in the ``clk`` group, which ``flow/views.tcl`` writ
 fan-out of every pin. Inside the block every SRAM and sensor path is an estimate.
 
 ``make handoff-readback`` reads the views back as an integrator would and compares the abstract's pins with the GDS
-and the pin table (``runs/r014_handoff_readback.rst``). Two of its findings matter at the chip:
+and the pin table (run r023, ``runs/r023_release_1_3.rst``). Two of its findings matter at the chip:
 
-- The SS timing view gives ``clk`` a minimum period of 789.45 ps, from the flow's own extraction, whose worst setup
-  path at SS has +10.6 ps. Sign-off, on its extraction, met 800 ps with +23.4 ps. A chip timer that checks the
-  view's minimum period therefore finds ``clk`` met by 10.6 ps. The view of release 1.0 (run r012) gave 799.06 ps.
-  Release 1.2's SS view gives 791.92 ps and its FF view 470.31 ps (run r017), since the flow's extraction of the
-  ECO's layout has +8.1 ps at SS, where sign-off has +16.1 ps.
-- At the ``clk`` outputs the timing views read 11 to 25 ps less slack than the block's own netlist and parasitics,
-  so they err on the safe side there. At the inputs both agree within 1.1 ps.
+- The SS timing view gives ``clk`` a minimum period of 794.35 ps, and the FF view 474.82 ps, from the flow's own
+  extraction, whose worst setup path at SS has +5.6 ps. Sign-off, on its extraction, met 800 ps with +16.6 ps. A chip
+  timer that checks the view's minimum period therefore finds ``clk`` met by 5.6 ps.
+- At the ``clk`` outputs the timing views read 11 to 23 ps less slack than the block's own netlist and parasitics,
+  so they err on the safe side there. At the inputs both agree within 0.9 ps.
 
 Placement and keep-outs
 -----------------------
@@ -107,7 +102,7 @@ Layers
    * - M1, M2
      - cell rails
    * - M2 to M7
-     - signal routing (92, 150, 142, 104, 148 and 39 mm from M2 to M7), clock tree on M4 to M7
+     - signal routing (82, 156, 147, 103, 146 and 34 mm from M2 to M7), clock tree on M4 to M7
    * - M4 and M6
      - west and east pins
    * - M5 and M7
@@ -119,8 +114,9 @@ Pins
 ----
 
 Pins sit on the die edge in bit order and alternate between two layers. The pin table (``doc/pins.rst``, written by
-``flow/pin_table.tcl`` from the final DEF) gives every pin's layer and centre. Written again from run r014's final
-DEF, it is unchanged since release 1.0. In summary, with the span measured along the edge:
+``flow/pin_table.tcl`` from the final DEF) gives every pin's layer and centre. The read-back of run r023 found the
+abstract's 629 signal pins equal to it in name, layer and centre, unchanged since release 1.0. In summary, with the
+span measured along the edge:
 
 .. list-table::
    :header-rows: 1
@@ -203,23 +199,23 @@ feeds each rail only at its pads, and the project's ``sensor-ir`` check.
      - value
      - note
    * - power at SS, whole block
-     - 181.9 mW
+     - 180.4 mW
      - estimate, through the SRAM share
    * - SRAMs and sensor
-     - 152.9 mW
+     - 153.0 mW
      - estimate, the specification's 4, 6 and 2.5 mW a macro and 1.4 mW for the sensor on top of their typical
        Liberty power
    * - standard cells
-     - 29.1 mW
-     - clock tree 4.9, registers 10.9, logic 13.3
+     - 27.5 mW
+     - clock tree 4.6, registers 10.6, logic 12.3
    * - leakage
-     - 3.2 mW
+     - 3.1 mW
      - part of the figures above
    * - ``VDD`` drop
-     - 10.4 mV, 1.64%
+     - 10.3 mV, 1.64%
      - worst at (233.162, 155.472), at a downstream buffer SRAM
    * - ``VSS`` drop
-     - 9.9 mV, 1.57%
+     - 10.0 mV, 1.58%
      - worst at (90.379, 88.464), at an upstream timestamp SRAM
    * - ``VDD_SENSOR`` drop, sign-off
      - 1.01 mV, 0.16%
@@ -284,14 +280,14 @@ shift, and carry no timing arc.
      - skew at port registers (ps)
    * - ``clk``
      - SS / TT / FF
-     - 298.7 / 220.4 / 176.6
-     - 14.0 / 10.8 / 11.0 (22.0 at SS in shift)
+     - 287.2 / 212.9 / 170.9
+     - 21.9 / 15.4 / 11.4 (24.6 at SS in shift)
    * - ``ring_clk``
      - SS / TT / FF
-     - 180.2 / 133.9 / 107.8
-     - 2.0 / 1.9 / 2.4
+     - 148.2 / 111.9 / 91.0
+     - 0.9 / 2.9 / 3.8
 
-Over all 13,997 registers sign-off gives a skew of 37.4 ps, and the clock-pin slew is 31.8 ps at TT.
+Over all 13,885 registers sign-off gives a skew of 43.9 ps, and the clock-pin slew is 31.6 ps at TT.
 
 Resets
 ------
@@ -317,7 +313,9 @@ Resets
 
 Each reset is synchronised inside and acts on clock edges, so its clock must run while it is low. The two resets are
 independent and may come in any order, each alone too. A core reset however short is reported to the ring, and ring
-requests end with status ``0x04`` until the ring domain has taken note of it. ``rst_n`` must also reset the transport
+requests end with status ``0x04`` until the ring domain has acknowledged it, for up to about 9 ``ring_clk`` cycles
+after ``rst_n`` rises. While ``ring_rst_n`` is low the core takes no request from the ring side, so no request made
+of the ring side's power-up state is served. ``rst_n`` must also reset the transport
 switch's port for this adapter, as the interface note states.
 
 Scan
@@ -326,7 +324,7 @@ Scan
 Scan shifts at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. The scan flops have an inverting output, so a chain with an odd number of inversions returns its
 pattern inverted. Lengths and inversions are those of the project's scan check on the final netlist. Timing repair
-can put inverters on a chain, and the inverting chains of release 1.0 differ from these. The test program must take
+can put inverters on a chain, and the inverting chains of earlier releases differ from these. The test program must take
 them from the release in use.
 
 .. list-table::
@@ -336,27 +334,23 @@ them from the release in use.
      - clock
      - flops
      - pattern at ``scan_out``
-   * - 0
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12
      - ``clk``
-     - 925
+     - 918
      - as shifted in
-   * - 5, 10
+   * - 13
      - ``clk``
-     - 925
+     - 918
      - inverted
-   * - 1, 2
+   * - 14
      - ``clk``
-     - 926
-     - inverted
-   * - 3, 4, 6, 7, 8, 9, 11, 12, 13, 14
-     - ``clk``
-     - 926
+     - 919
      - as shifted in
+   * - 2, 5, 8, 11
+     - ``clk``
+     - 919
+     - inverted
    * - 15
      - ``ring_clk``
      - 110
-     - inverted
-
-In release 1.2 the ECO's seven registers join chains 5, 12 and 14. Chain 5 then has 926 flops and returns its
-pattern as shifted in, and chains 12 and 14 have 929 flops each and return it inverted. The other chains are as in
-the table (own scan check of run r017).
+     - as shifted in

@@ -4,6 +4,57 @@ Releases
 Each release is named by its commit, whose ``make signoff`` from a clean checkout gives its figures. The views of a
 release are built by ``make handoff`` from that commit.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``84521bc``, a new full layout of ``rtl/``. Release 1.2's functional change is part of the RTL
+and bench now, and ``eco/`` is empty. Its figures are those of run r023 (``runs/r023_release_1_3.rst``): ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` in the project folder, on a build folder that this layout filled from
+empty, stage by stage. ``signoff run`` gave SIGNOFF PASS on 28 checks, the lock included, and ``make own-signoff``
+passed 8 of 8. The views were built by ``make handoff`` and read back by ``make handoff-readback``. The block is still
+not signed off, because ``make mutant-proofs`` leaves the proof for one mutant survivor undecided after three
+attempts.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- CRC-5, CRC-16 and CRC-32 are those of USB 3.2: CRC-16 on 100Bh, and every field the inverted register
+  bit-reversed (interface note, CRCs). Release 1.2 counted good link commands, header packets and payloads as CRC
+  errors, took no copy of good header packets, stalled the upstream receive filter, and made LAU, LXU, LPMA, LRTY,
+  LUP and the CRC-5 of every stored copy in a form that a host rejects.
+- A link command whose content runs into the next word is completed with zero bytes when that word starts a new
+  burst, as at a burst's end.
+- Upstream, the lanes outside ``east_rx_keep`` are zero bytes for every reader, so a header packet is checked and
+  copied on the bytes that are forwarded.
+- The core serves no ring request made of the ring side's power-up state, whichever reset ends first. A long core
+  reset is now reported to the ring for up to about 9 ``ring_clk`` cycles after it ends (interface note, Register
+  ring).
+- The functional ECO script passes its repair margins in ps and fails when the changed layout misses a floor.
+- New checks: the bench groups ``crc_values``, ``cut_link_command`` and ``short_keep_header`` in ``test=errors``, the
+  four-state reset simulation with either reset first on the RTL and a word-level netlist, and the power-up ring test
+  ``make ring-powerup``. Each fails on release 1.2.
+
+Figures
+~~~~~~~
+
+Setup +16.6 ps at SS in ``func``, +151.0 at TT and +210.4 at FF; hold +12.5 ps at FF; ``clk`` port skew 21.9 ps at
+SS; clock-pin slew 31.6 ps at TT; SRAM leads 18.7 to 42.4 ps; IR drop 1.64% on ``VDD``, 1.58% on ``VSS`` and 0.16% on
+``VDD_SENSOR``; 180.4 mW at SS (an estimate for the SRAMs); 0 DRC markers judged, LVS 7 of 7, 0 router violations;
+53,190 cells synthesized, 63,939 placed; utilization 53.29% at placement; chains of 918 and 919 flops. Latency,
+throughput and the outline are as in 1.2.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAMs' and the sensor's timing views are typical only, so paths through them are estimates, and the ``ir``
+  check's SRAM power is pessimistic.
+- Sign-off's DRC deck runs on 98 of the die's 486 windows.
+- A copy held for a resend through a stall of 2^24 cycles (13.4 ms) or more looks new again to the timer's modulo
+  compare (regenerator note).
+- The bench times the core reset report for short resets only (5 ``ring_clk`` cycles). The longer report after a
+  reset that outlasts the ring's round trip is not timed by a test.
+- The protocol models leave out what the plan's protocol model section lists.
+
 Release 1.2
 -----------
 

@@ -14,3 +14,8 @@ r014,c94f40f,routed and signed off (command PASS; own checks 7 of 7),+23.4,0.0,+
 r016,2dcc119,routed and signed off for release 1.1 (command PASS; own checks 7 of 7); ECO's sign-off FAIL on record only,+23.4,0.0,+9.4,0 short of tracks,0,66147,10720,266.274 x 177.39,release 1.1 rebuilt to the digit; the ECO's figures had no row in runs/signoff.csv since --record reached only the release's run
 r017,1358379,routed and signed off; ECO signed off (command PASS on both; own checks 7 of 7 on both),+16.1,0.0,+9.4,0 short of tracks,0,66207,10726,266.274 x 177.39,release 1.1 (+23.4 ps setup) and the B2 functional ECO on it: 63 cells added and 3 removed; views of both read back
 r018,238bbe7,the ECO's layout of r017 signed off again (command PASS 29 of 29 with the lock; own checks 7 of 7),+16.1,0.0,+9.4,0 short of tracks,0,66207,10726,266.274 x 177.39,bench groups of review rows E1 and E3 added to the ECO's bench patch; figures recorded in runs/signoff.csv; release 1.2
+r019,6203ddc,release 1.2 rebuilt to its functional ECO; the ECO script run three times on it,+8.1,0.0,+10.6,not read,not judged,not counted,not counted,266.274 x 177.39,the script's own extraction; release 1.2's script with a 12 ps setup floor ended at +8.1 ps with exit 0; the mended one at +10.7 ps with exit 1 (floor missed); the mended one at its own floors +8.1 ps with exit 0
+r020,74264b6,routed to GDS (flow's figures),-3459.0,-76125.5,+10.4,not read,not judged,not counted,not counted,266.274 x 177.39,CRC and ring mends; every failing path from ring_rst_n into the core's ring synchroniser under the 800 ps crossing bound; false path added in 4255697
+r021,8948cdc,routed to GDS; sign-off crossings FAIL,+9.1,0.0,+13.4,not read,not judged,not counted,not counted,266.274 x 177.39,all RTL mends; flow's figures after its ECO stage; ring_rst_n traced into the ring port's registers through a consensus term of the reset bypass
+r022,51b7372,routed to GDS; sign-off crossings and slack PASS; electrical FAIL,+0.8,0.0,+11.9,not read,not judged,not counted,not counted,266.274 x 177.39,flow's figures after its ECO stage; west_tx_ready lost its port buffer in the placement repair
+r023,7b1b9f0,routed and signed off (command PASS 28 of 28; own checks 8 of 8),+16.6,0.0,+12.5,0 short of tracks,0,63939,10393,266.274 x 177.39,release 1.3 (recorded at 84521bc); utilization 53.29% at placement; clk port skew 21.9 ps at SS; views read back with 0 pin differences

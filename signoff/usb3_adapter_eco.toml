@@ -104,7 +104,7 @@ min = 177.38
 max = 177.40
 
 # ECO TARGETS
-# The B2 patch adds 63 cells and removes 3 on release 1.1's layout; the bounds leave room for its repair.
+# A functional ECO stays small: the bounds hold its cells, taps and repair buffers to a patch of a few registers.
 [[goal]]
 figure = "cells_added"
 max = 100
