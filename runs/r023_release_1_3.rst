@@ -10,12 +10,15 @@ new layout carries it.
   threads): the functional ECO script of release 1.2 and the mended one (``cc4fa43``) on the same database.
 - Run r020, commit ``74264b6`` (the CRC and ring mends): the layout to GDS. Global route missed by 3.46 ns.
 - Run r021, commit ``8948cdc`` (all RTL mends, the false path of ``4255697``): the layout to GDS and
-  ``signoff run --only slack,electrical,clocks,crossings,sdc,exceptions``. ``crossings`` failed.
-- Run r022, commit ``51b7372``: the same. ``crossings`` and ``slack`` passed, ``electrical`` failed.
+  ``signoff run --only slack,electrical,clocks,crossings,sdc,exceptions``. ``crossings`` failed, and the run was
+  stopped for the next layout before its other checks reported.
+- Run r022, commit ``51b7372``: the same with ``constrained`` added. ``crossings`` and ``slack`` passed and
+  ``electrical`` failed; the run was stopped there.
 - Run r023, commit ``7b1b9f0``: ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, then ``make handoff
-  handoff-readback``. SIGNOFF PASS on 28 checks and
-  the own checks 8 of 8; the views read back with 0 pin differences. The build folder had been filled from empty on
-  this machine by the runs before, stage by stage.
+  handoff-readback``. SIGNOFF PASS on 28 checks and the own checks 8 of 8; the views read back with 0 pin
+  differences. The build folder had been filled from empty on this machine by the runs before, stage by stage.
+  ``signoff run signoff/usb3_adapter.toml --release`` on that build after the figures were committed (``84521bc``):
+  SIGNOFF PASS on 29 checks, ``record`` 38 of 38.
 
 Report lines
 ------------
@@ -206,6 +209,5 @@ Not checked, and open
   difference; the planted fault differs at cycle 40. The other proofs pass (test plan).
 - Mutant survivors are the same three as in release 1.2, renumbered 27, 91 and 106.
 - Two branches are not covered: ``rtl/link_responder.sv:188`` and ``rtl/ring_node.sv:139``.
-- ``signoff run --release`` was not run on this layout.
 - Run r023 ran in the project folder, not in a clean checkout. Every stage of its build was made this session from
   its committed inputs, with the thread count at 8 for synthesis and layout.

@@ -14,7 +14,7 @@ completed, upstream header packets whose `keep` ends inside them are judged on t
 no ring request made of the ring side's power-up state, and the functional ECO script passes its repair margins in
 ps and fails when its result misses a floor. `make signoff` from the project folder (run r023,
 `runs/r023_release_1_3.rst`) gives SIGNOFF PASS on 28 checks, the lock included, and `make own-signoff` passes 8 of
-8. One item stays open, so the block is not signed off: `make mutant-proofs` does not decide the proof for one
+8. `signoff run --release` on that build gives SIGNOFF PASS on 29 checks, the record included. One item stays open, so the block is not signed off: `make mutant-proofs` does not decide the proof for one
 mutant survivor after three attempts (see the open items). Release 1.2 is commit `b1ed07a` (runs r017 and r018),
 release 1.1 commit `c94f40f` (run r014) and release 1.0 commit `a286fd2` (run r012). What each release holds and its
 known limitations are in `doc/release.rst`.
