@@ -12,9 +12,9 @@ and bench now, and ``eco/`` is empty. Its figures are those of run r023 (``runs/
 signoff THREADS=8 SIGNOFF_ARGS=--record`` in the project folder, on a build folder that this layout filled from
 empty, stage by stage. ``signoff run`` gave SIGNOFF PASS on 28 checks, the lock included, and ``make own-signoff``
 passed 8 of 8. ``signoff run --release`` on that build, from the project folder, gives SIGNOFF PASS on 29 checks,
-the lock and the record included. The views were built by ``make handoff`` and read back by ``make handoff-readback``. The block is still
-not signed off, because ``make mutant-proofs`` leaves the proof for one mutant survivor undecided after three
-attempts.
+the lock and the record included. The views were built by ``make handoff`` and read back by ``make
+handoff-readback``. The block is still not signed off, because ``make mutant-proofs`` leaves the proof for one mutant
+survivor undecided after three attempts.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
